@@ -1,0 +1,205 @@
+HCU design review
+=================
+
+The plan was reviewed in independent readings that had only the block
+implementation specification and the plan. The readings worked concrete cases
+through the design step by step and recomputed its budgets, without a flow run.
+A second reading of the revised plan found R16 to R20, and all five were
+accepted and fixed as stated.
+
+Each finding is covered by a testbench run, a Murphi model (``make model``), a
+project target or a flow run. None of these had run when the table was
+written, so every row is marked planned until its test passes or its run is
+recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - With every port registered a credit is reused after 5 cycles, so 4
+       credits carry one VC at 800 flits per kcycle.
+     - serious
+     - A flit goes from the port register straight to its consumer when its
+       buffer is empty, which makes the loop 4 cycles. The interface states
+       the loop.
+     - Run ``workload`` with single-VC streams on ``link_rx``, ``node_rx`` and
+       ``rtr_rx`` at full rate
+     - planned
+   * - R2
+     - With 4-entry completion queues and 6 cycles from issue to egress,
+       blocks of expected count 1 issue in 4 cycles of 6. Counting only the
+       flits in M to W overfills a queue whose egress has no credits.
+     - serious
+     - Stage A reserves room for each flit it issues, and the queue covers the
+       6 cycles. R16 later raised the depth to 7.
+     - Run ``workload`` with count-1 blocks at full rate, run ``credits`` with
+       zero egress credits and no queue overflow
+     - planned
+   * - R3
+     - At an owner reached through an intermediate hop, the combined flit
+       arrives alone with count 2 and its slot never completes. 32 such blocks
+       stop the link.
+     - serious
+     - The header carries an onward count, which the entry takes from the
+       node's contribution and the combined flit uses as its expected count.
+     - Run ``two_hop``, model ``hcu_message`` with a two-hop route
+     - planned
+   * - R4
+     - With ``LANES`` = 8 both passes share one address, so the distance-1
+       forward adds the other half's sum. Value 0 of contributions 1, 2 and 4
+       drains as 54.
+     - serious
+     - The hazard compare includes the half, the same-half predecessor comes
+       from the distance-2 register, and arrivals are counted once per flit.
+     - Target ``bench-lanes8`` with back-to-back contributions to one slot
+     - planned
+   * - R5
+     - A clock gate enabled only by its load enable passes no edge in reset,
+       so valid bits, counts and pointers survive it (about 16 of 32 valid
+       bits from a random start).
+     - serious
+     - The enable of each gate includes the synchronized reset, and the
+       minimum reset length counts the gate's latch.
+     - Runs ``reset_core``, ``reset_reg`` and ``reset_both`` from a random
+       start, gate-level runs from random starts, the four-state check after
+       reset
+     - planned
+   * - R6
+     - One queue opens all 32 entries while the contributions that would free
+       them wait behind a blocked head of another queue. A shared completion
+       queue also holds VC 1 behind a VC 0 head that has no credit.
+     - serious
+     - Quota of 8 entries per charge queue, and the egress takes the oldest
+       flit whose VC has a credit. The sender block order first adopted here
+       was replaced by the injection window (R17).
+     - Model ``hcu_message`` with 2 entries per queue, run ``table_full``,
+       run ``credits`` with one VC's egress credits withheld
+     - planned
+   * - R7
+     - A core reset alone drops the flits in the buffers and on the wire, whose
+       credits never return, and the egress counters restart full while the
+       receivers still hold flits.
+     - serious
+     - Credit counters reset to zero, each ingress returns its initial credits
+       after reset, and ``rst_n`` resets the far end of each credit interface.
+     - Run ``reset_core`` in mid-traffic, with traffic back at full rate and a
+       flit in the first cycle after reset
+     - planned
+   * - R8
+     - Stage A with compare, arbitration and the 544-bit selection takes about
+       1,010 ps at SS with the derate, against 862 ps.
+     - serious
+     - Stage A ends at a registered grant and entry, the selection moves to
+       stage M, and an allocation is visible to the next flit's compare.
+     - Placed timing at SS with the stage A paths reported, model
+       ``hcu_pipeline`` for the allocation bypass
+     - planned
+   * - R9
+     - The area under the macro columns is about 77% full with both
+       completion queues, the node ingress, stage A and the tag matcher in it.
+     - serious
+     - Macros flush with the north edge, each completion queue beside its own
+       egress, and a region table with none above 65%.
+     - Region utilization from the placed database, global-route congestion
+       map
+     - planned
+   * - R10
+     - ``reg_rdata`` launched by ``clk`` registers cannot be timed against its
+       5 ns budget on ``reg_clk``.
+     - serious
+     - 32 ``reg_clk`` registers at the pins load the held data as ``reg_ack``
+       rises.
+     - Func-mode port timing on ``reg_clk``, the crossings check
+     - planned
+   * - R11
+     - The macro clock pins (50 fF per macro) on a leaf net take its slew past
+       the 60 ps limit.
+     - minor
+     - Each macro's clock pins get a buffer of their own at the pins.
+     - Clock slew after CTS and at sign-off
+     - planned
+   * - R12
+     - ``TAG_BASE`` read at stage A and again at stage M can send a flit to a
+       full queue when it is written in between.
+     - minor
+     - The destination is decided once, at allocation, and kept in the entry.
+     - Run ``tag_base``
+     - planned
+   * - R13
+     - With one VC bit per entry, the VC of one flit depends on the arrivals
+       of another.
+     - minor
+     - One VC bit per flit slot.
+     - Runs ``random`` (seeds 1 and 2) with a VC mix on one block
+     - planned
+   * - R14
+     - A master that keeps ``reg_req`` high takes the held ``reg_ack`` as the
+       answer to its next access.
+     - minor
+     - The interface states the four-phase rule.
+     - Run ``registers`` with back-to-back accesses
+     - planned
+   * - R15
+     - A charge flit with expected count 0 opens an entry that never
+       completes, and 32 of them hang the charge inputs.
+     - minor
+     - The flit is dropped at stage A, its credit is returned and
+       ``ERR_ZERO`` counts it.
+     - Run ``errors``, read back through the register port
+     - planned
+   * - R16
+     - A router that withholds VC 0 charge credits lets six VC 0 flits fill a
+       completion queue, and a VC 1 flit can no longer issue. A single
+       replication register held by a VC 0 potential without a link credit
+       blocks VC 1 the same way, and the ring deadlocks.
+     - serious
+     - Completion queues of 7 entries with VC 0 capped at 6, stage A reserving
+       by arrival VC, and one holding register per VC in replication.
+     - Run ``credits``, model ``hcu_message``
+     - planned
+   * - R17
+     - A unit sends combined flits in completion order, so the next unit
+       receives blocks out of block order on its link queue. With both quotas
+       full, the link and node heads each wait for entries held by blocks that
+       need the other head.
+     - serious
+     - The injection window replaces the block-order rule.
+     - Model ``hcu_message`` with reordering over two hops
+     - planned
+   * - R18
+     - When the router leaves reset six cycles after the unit, the unit's four
+       initial credit pulses per VC are lost.
+     - serious
+     - Both ends wait 16 cycles after reset before returning initial credits,
+       and they must leave reset within 12 cycles of each other.
+     - Run ``reset_core`` with each end leaving reset first
+     - planned
+   * - R19
+     - A potential flit can turn only once because the turned bit is never
+       cleared on link copies, so corner neighbours are not reached.
+     - serious
+     - Turned is cleared on each link copy.
+     - Run ``two_hop`` with a two-turn route
+     - planned
+   * - R20
+     - The turned copy kept VC 1 and entered the next ring without dateline
+       protection.
+     - serious
+     - The turned copy is sent on VC 0 under the router's VC 0 potential
+       credits, and the router returns charge flits to VC 0 when they change
+       rings.
+     - Run ``two_hop``
+     - planned
+
+Cases that were worked through and held are not listed as findings. Forwarding
+at distances 1, 2 and 3 with 16 lanes, first contributions and entry reuse gave
+correct sums. The pins use under half of the track slots on each edge. The
+forwarding loop needs about 550 ps, the SRAM read path about 720 ps and the
+path from replication to the ``link_tx`` register about 600 ps, all estimates.

@@ -1,0 +1,95 @@
+# HCU flow targets
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_WORK := $(FLOW_ROOT)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/hcu/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/hcu/base
+FLOW_KEYS := $(FLOW_WORK)/keys
+FLOW_CONFIG := flow/config.mk
+
+# Yosys maps flops to DFFHQx4, which has no scan twin, and RVT is loaded
+# only for the clock gate cell that the RTL instantiates. The platform sets
+# DONT_USE_CELLS with '=', so the list must come from the command line.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_ROOT)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=8 \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+# stage inputs
+FLOW_SYNTH_INPUTS = $(sort $(wildcard rtl/hcu*.sv)) $(sort flow/config.mk $(FLOW_CONFIG)) \
+  flow/scripts/synth.tcl flow/sdc/func.sdc
+FLOW_FLOORPLAN_INPUTS = flow/scripts/floorplan.tcl flow/scripts/scan_replace.tcl \
+  flow/scripts/macro_place.tcl flow/scripts/pdn.tcl
+FLOW_PLACE_INPUTS = flow/scripts/io_place.tcl flow/scripts/scan_stitch.tcl \
+  flow/scripts/place_checks.tcl flow/sdc/shift.sdc
+
+# Key a stage on the contents of its inputs and on the key of the stage
+# before it, so that a touched file with the same contents reruns nothing.
+flow_key = cd $(FLOW_ROOT) && { cat $(FLOW_KEYS)/$(1).done 2>/dev/null; \
+  echo "$(FLOW_DONT_USE)"; sha256sum $(2); } | sha256sum | cut -c1-16
+
+# Run ORFS targets for a stage unless its key and result are unchanged
+# (stage, previous stage, inputs, ORFS targets, result)
+define flow_stage
+	@mkdir -p $(FLOW_KEYS)
+	@key=$$($(call flow_key,$(2),$(3))); \
+	if [ "$$key" = "$$(cat $(FLOW_KEYS)/$(1).done 2>/dev/null)" ] && [ -f $(FLOW_RESULTS)/$(5) ]; then \
+	  echo "$(1): inputs unchanged (key $$key), keeping $(5)"; \
+	else \
+	  echo "$(1): running (key $$key)"; \
+	  rm -f $(FLOW_KEYS)/$(1).done; \
+	  start=$$(date +%s); \
+	  $(ORFS) $(4) && echo $$key > $(FLOW_KEYS)/$(1).done && \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+.PHONY: synth floorplan place reports early check-floorplan check-floorplan-case
+
+synth:
+	$(call flow_stage,synth,,$(FLOW_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb)
+
+floorplan: synth
+	$(call flow_stage,floorplan,synth,$(FLOW_FLOORPLAN_INPUTS),do-floorplan,2_floorplan.odb)
+
+place: floorplan
+	$(call flow_stage,place,floorplan,$(FLOW_PLACE_INPUTS),do-place,3_place.odb)
+
+# Placed timing at SS, congestion and a picture of the layout
+reports: place
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_paths.tcl RUN_LOG_NAME_STEM=3_reports
+
+# Early sign-off: constraints, exceptions and taps on the placed database
+early: place
+	cd $(FLOW_ROOT) && signoff run signoff/hcu.toml --early $(FLOW_RESULTS)/3_place.odb \
+	  --out build/signoff/early
+
+# Hold the placed design and the flow settings to the floorplan and scan
+# targets
+check-floorplan: place
+	cd $(FLOW_ROOT) && HCU_CHECK_FLOORPLAN=$(FLOW_RESULTS)/2_floorplan.odb \
+	  HCU_CHECK_PLACED=$(FLOW_RESULTS)/3_place.odb HCU_CHECK_CONFIG=flow/config.mk \
+	  openroad -no_init -threads 4 -exit tests/check_floorplan.tcl
+
+# Show the check rejecting a floorplan that breaks the targets. The check
+# must run to its summary and name each planted fault.
+FLOW_CASE_FAULTS = utilization aspect macro_flush macro_facing macro_gap pin_side pin_layer \
+  routing_layer strap_layer chain_count chain_end chain_coverage
+check-floorplan-case:
+	@mkdir -p $(FLOW_WORK)
+	@cd $(FLOW_ROOT); log=$(FLOW_WORK)/check_floorplan_case.log; \
+	echo "check-floorplan-case: running the check on tests/cases/floorplan_bad.def"; \
+	status=0; \
+	HCU_CHECK_FLOORPLAN=tests/cases/floorplan_bad.def HCU_CHECK_PLACED=tests/cases/floorplan_bad.def \
+	  HCU_CHECK_CONFIG=tests/cases/floorplan_bad.mk \
+	  openroad -no_init -threads 4 -exit tests/check_floorplan.tcl > $$log 2>&1 || status=$$?; \
+	grep "check_floorplan:" $$log || true; \
+	missing=""; \
+	for fault in $(FLOW_CASE_FAULTS); do \
+	  grep -q "check_floorplan: FAIL $$fault " $$log || missing="$$missing $$fault"; \
+	done; \
+	if [ $$status -eq 0 ] || ! grep -q "check_floorplan: [0-9]* failures" $$log || [ -n "$$missing" ]; then \
+	  echo "check-floorplan-case: FAIL (exit $$status, faults not reported:$$missing)"; exit 1; \
+	fi; \
+	echo "check-floorplan-case: PASS, every planted fault was reported"

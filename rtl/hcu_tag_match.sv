@@ -1,0 +1,461 @@
+// Tag matcher
+
+module hcu_tag_match
+  import hcu_pkg::*;
+(
+  input  logic                                   clk,
+  input  logic                                   rst,
+  input  logic                                   scan_en,
+
+  input  logic                                   charge_enable,
+  input  logic [OWNER_W-1:0]                     tag_base,
+
+  input  logic [CHARGE_QUEUES-1:0]               head_valid,
+  input  logic [CHARGE_QUEUES-1:0]               head_class,
+  input  logic [CHARGE_QUEUES-1:0][COUNT_W-1:0]  head_expected,
+  input  logic [CHARGE_QUEUES-1:0][TAG_W-1:0]    head_tag,
+  output logic [CHARGE_QUEUES-1:0]               head_pop,
+  input  logic [CHARGE_QUEUES-1:0][28:0]         taken_header,
+
+  output logic                                   m_valid,
+  output logic                                   m_pass,
+  output logic [1:0]                             m_queue,
+  output logic                                   m_keep,
+  output logic                                   m_first,
+  output logic                                   m_last,
+  output logic                                   m_dest,
+  output logic                                   m_rclass,
+  output logic [SLOT_W-1:0]                      m_address,
+  output logic [HDR_W-1:0]                       m_header,
+
+  input  logic [1:0][1:0]                        free_pulse,
+
+  output logic [5:0]                             entries_open,
+  output logic                                   err_zero,
+  output logic                                   err_class,
+  output logic                                   err_mismatch,
+  output logic                                   err_extra
+);
+
+  localparam int SLOTS = 4;
+  localparam int QUEUE_W = 2;
+  localparam int QUOTA_W = 4;
+  localparam int RESERVE_W = 4;
+  localparam int OWNER_LO = HDR_OWNER_LO - HDR_TAG_LO;
+
+  // table
+  logic [ENTRIES-1:0]                          entry_valid;
+  logic [ENTRIES-1:0][TAG_W-1:0]               entry_tag;
+  logic [ENTRIES-1:0]                          entry_dest;
+  logic [ENTRIES-1:0][QUEUE_W-1:0]             entry_queue;
+  logic [ENTRIES-1:0][COUNT_W-1:0]             entry_expected;
+  logic [ENTRIES-1:0][COUNT_W-1:0]             entry_onward;
+  logic [ENTRIES-1:0][SLOTS-1:0][COUNT_W-1:0]  slot_count;
+  logic [ENTRIES-1:0][SLOTS-1:0]               slot_vc;
+  logic [ENTRIES-1:0][SLOTS-1:0]               slot_done;
+
+  // open entries per queue, reservations per destination and class
+  logic [CHARGE_QUEUES-1:0][QUOTA_W-1:0]       open_count;
+  logic [1:0][1:0][RESERVE_W-1:0]              reserved;
+
+  // stage M payload
+  logic                                        m_alloc;
+  logic [ENTRY_W-1:0]                          m_entry;
+
+  // fields of the flit at stage M
+  logic [TAG_W-1:0]                            m_tag;
+  logic [1:0]                                  m_slot;
+  logic [COUNT_W-1:0]                          m_expected_in;
+  logic [COUNT_W-1:0]                          m_onward_in;
+
+  assign m_tag = taken_header[m_queue][HDR_TAG_LO +: TAG_W];
+  assign m_slot = taken_header[m_queue][1:0];
+  assign m_expected_in = taken_header[m_queue][HDR_EXPECT_LO +: COUNT_W];
+  assign m_onward_in = taken_header[m_queue][HDR_ONWARD_LO +: COUNT_W];
+
+  // first pass at stage M
+  logic m_first_pass;
+
+  assign m_first_pass = m_valid && !m_pass;
+
+  // Treat the entry that stage M is opening as occupied and matchable,
+  // because the table is written only at the end of M.
+  logic               pending;
+  logic [ENTRIES-1:0] occupied;
+
+  assign pending = m_first_pass && m_alloc;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_occupied
+    assign occupied[entry] = entry_valid[entry] || (pending && (m_entry == ENTRY_W'(entry)));
+  end
+
+  // find the lowest free entry
+  logic               free_any;
+  logic [ENTRY_W-1:0] free_index;
+
+  always_comb begin
+    free_any = 1'b0;
+    free_index = '0;
+    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
+      if (!occupied[entry]) begin
+        free_any = 1'b1;
+        free_index = ENTRY_W'(entry);
+      end
+    end
+  end
+
+  // quota check
+  logic [CHARGE_QUEUES-1:0] quota_ok;
+
+  for (genvar queue = 0; queue < CHARGE_QUEUES; queue++) begin : g_quota
+    logic [QUOTA_W-1:0] used;
+
+    assign used = open_count[queue] + QUOTA_W'(pending && (m_queue == QUEUE_W'(queue)));
+    assign quota_ok[queue] = used < QUOTA_W'(QUOTA);
+  end
+
+  // Count the flit at stage M as possibly last, and a queue slot as free
+  // in the cycle its release pulse arrives.
+  logic [1:0][1:0] room;
+
+  for (genvar dest = 0; dest < 2; dest++) begin : g_room
+    logic [1:0][RESERVE_W-1:0] in_flight;
+    logic [RESERVE_W-1:0]      total;
+
+    for (genvar rclass = 0; rclass < 2; rclass++) begin : g_class
+      logic at_m;
+
+      assign at_m = m_first_pass && (m_dest == 1'(dest)) && (m_queue[0] == 1'(rclass));
+      assign in_flight[rclass] = reserved[dest][rclass] + RESERVE_W'(at_m) - RESERVE_W'(free_pulse[dest][rclass]);
+    end
+
+    assign total = in_flight[0] + in_flight[1];
+    assign room[dest][1] = total < RESERVE_W'(COMPLETION_DEPTH);
+    assign room[dest][0] = room[dest][1] && (in_flight[0] < RESERVE_W'(COMPLETION_VC_CAP));
+  end
+
+  // room for each entry's destination
+  logic [1:0][ENTRIES-1:0] entry_room;
+
+  for (genvar rclass = 0; rclass < 2; rclass++) begin : g_entry_room
+    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+      assign entry_room[rclass][entry] = room[entry_dest[entry]][rclass];
+    end
+  end
+
+  // compare each queue head with the table
+  logic [CHARGE_QUEUES-1:0]               hit;
+  logic [CHARGE_QUEUES-1:0][ENTRY_W-1:0]  hit_index;
+  logic [CHARGE_QUEUES-1:0]               hit_dest;
+  logic [CHARGE_QUEUES-1:0]               new_dest;
+  logic [CHARGE_QUEUES-1:0]               drop;
+  logic [CHARGE_QUEUES-1:0]               ready;
+
+  for (genvar queue = 0; queue < CHARGE_QUEUES; queue++) begin : g_head
+    localparam int RCLASS = queue % 2;
+
+    logic [ENTRIES-1:0] match;
+    logic               pending_match;
+    logic               hit_room;
+    logic               alloc_room;
+    logic [ENTRY_W-1:0] match_index;
+
+    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_match
+      assign match[entry] = entry_valid[entry] && (entry_tag[entry] == head_tag[queue]);
+    end
+
+    assign pending_match = pending && (m_tag == head_tag[queue]);
+
+    always_comb begin
+      match_index = '0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        match_index = match_index | (match[entry] ? ENTRY_W'(entry) : '0);
+      end
+    end
+
+    assign hit[queue] = (|match) || pending_match;
+    assign hit_index[queue] = pending_match ? m_entry : match_index;
+    assign hit_dest[queue] = (|(match & entry_dest)) || (pending_match && m_dest);
+    assign hit_room = (|(match & entry_room[RCLASS])) || (pending_match && room[m_dest][RCLASS]);
+
+    assign new_dest[queue] = head_tag[queue][OWNER_LO +: OWNER_W] == tag_base;
+    assign alloc_room = free_any && quota_ok[queue] && room[new_dest[queue]][RCLASS];
+
+    assign drop[queue] = head_class[queue] || (head_expected[queue] == '0);
+    assign ready[queue] = head_valid[queue] && (drop[queue] || (hit[queue] ? hit_room : alloc_room));
+
+    // check for one matching entry
+    assert property (@(posedge clk) disable iff (rst) ((match & (match - 1'b1)) == '0) && !(pending_match && (|match)));
+  end
+
+  // Hold stage A while the second pass of a flit is due at M.
+  logic accept;
+
+  assign accept = charge_enable && !((PASSES > 1) && m_first_pass);
+
+  // round-robin choice
+  logic [QUEUE_W-1:0] turn;
+  logic [QUEUE_W-1:0] chosen;
+  logic               granted;
+
+  always_comb begin
+    chosen = '0;
+    granted = 1'b0;
+    for (int offset = CHARGE_QUEUES; offset >= 1; offset--) begin
+      if (accept && ready[turn + QUEUE_W'(offset)]) begin
+        chosen = turn + QUEUE_W'(offset);
+        granted = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      turn <= QUEUE_W'(CHARGE_QUEUES - 1);
+    end else if (granted) begin
+      turn <= chosen;
+    end
+  end
+
+  for (genvar queue = 0; queue < CHARGE_QUEUES; queue++) begin : g_pop
+    assign head_pop[queue] = granted && (chosen == QUEUE_W'(queue));
+  end
+
+  // issue into stage M
+  logic issue;
+
+  assign issue = granted && !drop[chosen];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      m_valid <= 1'b0;
+    end else begin
+      m_valid <= issue || ((PASSES > 1) && m_first_pass);
+    end
+  end
+
+  if (PASSES > 1) begin : g_pass
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        m_pass <= 1'b0;
+      end else begin
+        m_pass <= m_first_pass;
+      end
+    end
+  end else begin : g_single_pass
+    assign m_pass = 1'b0;
+  end
+
+  logic issue_clk;
+
+  hcu_clock_gate u_issue_gate (
+    .clk(clk),
+    .rst(rst),
+    .enable(issue),
+    .scan_en(scan_en),
+    .gated_clk(issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    m_queue <= chosen;
+    m_alloc <= !hit[chosen];
+    m_entry <= hit[chosen] ? hit_index[chosen] : free_index;
+    m_dest <= hit[chosen] ? hit_dest[chosen] : new_dest[chosen];
+  end
+
+  // count dropped flits
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      err_zero <= 1'b0;
+      err_class <= 1'b0;
+    end else begin
+      err_zero <= granted && !head_class[chosen] && (head_expected[chosen] == '0);
+      err_class <= granted && head_class[chosen];
+    end
+  end
+
+  // read the slot at stage M
+  // A slot of the entry being opened reads as empty, since the table still
+  // holds the previous block's state until the end of M.
+  logic [COUNT_W-1:0] count;
+  logic               count_vc;
+  logic               done;
+  logic               others_done;
+  logic [COUNT_W-1:0] expected;
+  logic [COUNT_W-1:0] onward;
+  logic [COUNT_W-1:0] count_next;
+  logic               vc_next;
+
+  assign count = m_alloc ? '0 : slot_count[m_entry][m_slot];
+  assign count_vc = !m_alloc && slot_vc[m_entry][m_slot];
+  assign done = !m_alloc && slot_done[m_entry][m_slot];
+
+  always_comb begin
+    others_done = !m_alloc;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (m_slot != 2'(slot)) begin
+        others_done = others_done && slot_done[m_entry][slot];
+      end
+    end
+  end
+
+  assign expected = m_alloc ? m_expected_in : entry_expected[m_entry];
+
+  always_comb begin
+    if (m_queue[1]) begin
+      onward = m_onward_in;
+    end else if (m_alloc) begin
+      onward = '0;
+    end else begin
+      onward = entry_onward[m_entry];
+    end
+  end
+
+  assign count_next = count + 1'b1;
+  assign vc_next = count_vc || m_queue[0];
+
+  // flags and combined header for the accumulators
+  logic update;
+  logic release_entry;
+
+  assign m_keep = !done;
+  assign m_first = count == '0;
+  assign m_last = count_next == expected;
+  assign m_rclass = m_queue[0];
+  assign m_address = {m_entry, m_slot};
+  assign m_header = {1'b0, vc_next, 1'b0, onward, COUNT_W'(0), m_tag, m_slot};
+
+  assign update = m_first_pass && !done;
+  assign release_entry = update && m_last && others_done;
+
+  // table entries
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic                          entry_write;
+    logic                          entry_clk;
+    logic                          valid;
+    logic [TAG_W-1:0]              tag;
+    logic                          dest;
+    logic [QUEUE_W-1:0]            queue;
+    logic [COUNT_W-1:0]            expected_count;
+    logic [COUNT_W-1:0]            onward_count;
+    logic [SLOTS-1:0][COUNT_W-1:0] arrivals;
+    logic [SLOTS-1:0]              arrival_vc;
+    logic [SLOTS-1:0]              drained;
+
+    assign entry_write = update && (m_entry == ENTRY_W'(entry));
+
+    hcu_clock_gate u_entry_gate (
+      .clk(clk),
+      .rst(rst),
+      .enable(entry_write),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (rst) begin
+        valid <= 1'b0;
+      end else begin
+        valid <= !release_entry;
+      end
+    end
+
+    always_ff @(posedge entry_clk) begin
+      if (m_alloc) begin
+        tag <= m_tag;
+        dest <= m_dest;
+        queue <= m_queue;
+        expected_count <= m_expected_in;
+      end
+      onward_count <= onward;
+    end
+
+    // Clear the other slots when the entry opens. Stale counts are never
+    // read before this, so the slots need no reset.
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+      always_ff @(posedge entry_clk) begin
+        if (m_slot == 2'(slot)) begin
+          arrivals[slot] <= count_next;
+          arrival_vc[slot] <= vc_next;
+          drained[slot] <= m_last;
+        end else if (m_alloc) begin
+          arrivals[slot] <= '0;
+          arrival_vc[slot] <= 1'b0;
+          drained[slot] <= 1'b0;
+        end
+      end
+    end
+
+    assign entry_valid[entry] = valid;
+    assign entry_tag[entry] = tag;
+    assign entry_dest[entry] = dest;
+    assign entry_queue[entry] = queue;
+    assign entry_expected[entry] = expected_count;
+    assign entry_onward[entry] = onward_count;
+    assign slot_count[entry] = arrivals;
+    assign slot_vc[entry] = arrival_vc;
+    assign slot_done[entry] = drained;
+  end
+
+  // counters
+  logic counter_clk;
+
+  hcu_clock_gate u_counter_gate (
+    .clk(clk),
+    .rst(rst),
+    .enable(m_first_pass || (|free_pulse)),
+    .scan_en(scan_en),
+    .gated_clk(counter_clk)
+  );
+
+  for (genvar queue = 0; queue < CHARGE_QUEUES; queue++) begin : g_open
+    logic opened;
+    logic closed;
+
+    assign opened = update && m_alloc && (m_queue == QUEUE_W'(queue));
+    assign closed = release_entry && (entry_queue[m_entry] == QUEUE_W'(queue));
+
+    always_ff @(posedge counter_clk) begin
+      if (rst) begin
+        open_count[queue] <= '0;
+      end else begin
+        open_count[queue] <= open_count[queue] + QUOTA_W'(opened) - QUOTA_W'(closed);
+      end
+    end
+  end
+
+  // A reservation is kept by a last flit until its queue slot is released.
+  for (genvar dest = 0; dest < 2; dest++) begin : g_reserve
+    for (genvar rclass = 0; rclass < 2; rclass++) begin : g_class
+      logic kept;
+
+      assign kept = update && m_last && (m_dest == 1'(dest)) && (m_queue[0] == 1'(rclass));
+
+      always_ff @(posedge counter_clk) begin
+        if (rst) begin
+          reserved[dest][rclass] <= '0;
+        end else begin
+          reserved[dest][rclass] <= reserved[dest][rclass] + RESERVE_W'(kept) - RESERVE_W'(free_pulse[dest][rclass]);
+        end
+      end
+    end
+
+    // check reservation limits
+    assert property (@(posedge clk) disable iff (rst) (reserved[dest][0] + reserved[dest][1]) <= RESERVE_W'(COMPLETION_DEPTH));
+    assert property (@(posedge clk) disable iff (rst) reserved[dest][0] <= RESERVE_W'(COMPLETION_VC_CAP));
+  end
+
+  assign entries_open = 6'(open_count[0]) + 6'(open_count[1]) + 6'(open_count[2]) + 6'(open_count[3]);
+
+  // count stage M errors
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      err_mismatch <= 1'b0;
+      err_extra <= 1'b0;
+    end else begin
+      err_mismatch <= update && (m_expected_in != expected);
+      err_extra <= m_first_pass && done;
+    end
+  end
+
+endmodule
