@@ -320,6 +320,14 @@ changed. A VC's holding register takes the next flit once all its copies have
 left, so potential flits of one VC leave each output in arrival order. The
 unit passes one potential flit per cycle when every output has credits.
 
+Rules for the far ends
+~~~~~~~~~~~~~~~~~~~~~~
+
+The router must start a flit on VC 0 whenever it moves the flit from one ring
+to the next, because the unit's copy for the turn is sent on VC 0 and counted
+against the router's VC 0 potential credits. Charge flits that change rings
+are returned to VC 0 by the router in the same way.
+
 Output arbitration
 ------------------
 

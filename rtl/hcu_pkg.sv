@@ -3,7 +3,7 @@
 package hcu_pkg;
 
   // sizing
-  localparam int LANES = 16;
+  localparam int LANES = 8;
   localparam int PASSES = 16 / LANES;
 
   // flit format
