@@ -305,7 +305,7 @@ is copied to three outputs, every copy under that output's credits.
    * - ``link_tx``
      - always
      - turned 0; VC 1 when ``CTRL.dateline`` is set, else the flit's VC
-     - ``link_tx_credit[VC]``
+     - ``link_tx_credit`` of the VC that the copy leaves on
    * - ``node_tx``
      - always
      - none
@@ -375,9 +375,11 @@ it again until ``reg_ack`` is low. ``reg_rdata`` holds the read data while
 
 A write has taken effect in the core when ``reg_ack`` rises. A read returns the
 register's value at some cycle between the rise of ``reg_req`` and the rise of
-``reg_ack``. While the core is out of reset, ``reg_ack`` rises within 8
+``reg_ack``. While both domains are out of reset, ``reg_ack`` rises within 8
 ``reg_clk`` cycles of ``reg_req`` and falls within 8 cycles after ``reg_req``
-falls.
+falls. A request raised in the first cycle after ``reg_rst_n`` is released is
+acknowledged within 10 cycles, because the port's own reset synchronizer adds
+two.
 
 Registers
 ~~~~~~~~~
@@ -429,9 +431,11 @@ ignore writes. Every register is in the core clock domain.
      - 0x0
      - [15:0] count, saturating
 
-With the charge enable clear, no charge flit is issued and the charge buffers
-fill. With the potential enable clear, no potential flit enters a holding
-register. Flits already issued complete normally.
+With the charge enable clear, no flit leaves the ``link_rx`` and ``node_rx``
+buffers, so they fill and their credits are withheld. With the potential
+enable clear, no flit leaves the ``rtr_rx`` buffers. In both cases a flit of
+the wrong class also waits, and is dropped and counted only once the enable is
+set again. Flits already issued complete normally.
 
 Meeting requests
 ----------------
@@ -473,8 +477,10 @@ own clock domain. In ``test_mode`` the pins drive the resets directly.
      - 8 ``clk`` cycles
      - Clears the core domain: table, buffers, pipeline, completion queues,
        holding registers, credit counters and every register to its reset
-       value. Flits inside the unit are lost. A register access in progress
-       waits and is carried out after the core leaves reset.
+       value. Flits inside the unit are lost. An access whose ``reg_req`` is
+       still high when the core leaves reset is carried out after the reset,
+       again if the core had already done it. A write acknowledged before or
+       during the reset is cleared by it like every other register.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - Clears the register-port side on ``reg_clk``. Registers in the core and

@@ -40,8 +40,7 @@ module hcu_completion
     push_slot = '0;
     for (int slot = DEPTH - 1; slot >= 0; slot--) begin
       if (!slot_valid[slot]) begin
-        push_slot = '0;
-        push_slot[slot] = push_valid;
+        push_slot = DEPTH'(push_valid) << slot;
       end
     end
   end
@@ -85,12 +84,12 @@ module hcu_completion
   assign eligible = head_any & credit_ok;
   assign out_valid = |eligible;
   assign out_vc = eligible[1] && (!eligible[0] || vc1_first);
-  assign out_flit = head_flit[out_vc];
+  assign out_flit = out_vc ? head_flit[1] : head_flit[0];
 
   // slot that leaves
   logic [DEPTH-1:0] leave_slot;
 
-  assign leave_slot = out_take ? head[out_vc] : '0;
+  assign leave_slot = !out_take ? '0 : out_vc ? head[1] : head[0];
 
   // slot flits
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot

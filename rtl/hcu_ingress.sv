@@ -89,14 +89,28 @@ module hcu_ingress
     logic [PTR_W-1:0]                  read_ptr;
     logic [PTR_W-1:0]                  taken_ptr;
     logic [COUNT_BITS-1:0]             count;
+    logic [COUNT_BITS-1:0]             next_count;
+    logic [PTR_W-1:0]                  next_read_ptr;
+    logic [FIFO_DEPTH:0]               head_select;
     logic                              write;
     logic                              pointer_clk;
 
     assign write = port_valid && (port_flit[HDR_VC] == 1'(vc));
 
     // head and taken flit
-    assign head_valid[vc] = (count != '0) || write;
-    assign head_flit[vc] = (count == '0) ? port_flit : storage[read_ptr];
+    // The head multiplexer is driven by a one-hot select registered a cycle
+    // ahead, because the full-width head feeds the holding registers of the
+    // replication unit within one cycle. Bit FIFO_DEPTH selects the port
+    // register.
+    assign head_valid[vc] = !head_select[FIFO_DEPTH] || write;
+
+    always_comb begin
+      head_flit[vc] = {FLIT_W{head_select[FIFO_DEPTH]}} & port_flit;
+      for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
+        head_flit[vc] = head_flit[vc] | ({FLIT_W{head_select[entry]}} & storage[entry]);
+      end
+    end
+
     assign taken_flit[vc] = storage[taken_ptr];
 
     // storage entries
@@ -120,6 +134,9 @@ module hcu_ingress
     end
 
     // pointers and count
+    assign next_count = count + COUNT_BITS'(write) - COUNT_BITS'(head_pop[vc]);
+    assign next_read_ptr = read_ptr + PTR_W'(head_pop[vc]);
+
     hcu_clock_gate u_pointer_gate (
       .clk(clk),
       .rst(rst),
@@ -133,14 +150,18 @@ module hcu_ingress
         write_ptr <= '0;
         read_ptr <= '0;
         count <= '0;
+        head_select <= (FIFO_DEPTH + 1)'(1) << FIFO_DEPTH;
       end else begin
         if (write) begin
           write_ptr <= write_ptr + 1'b1;
         end
-        if (head_pop[vc]) begin
-          read_ptr <= read_ptr + 1'b1;
+        read_ptr <= next_read_ptr;
+        count <= next_count;
+        if (next_count == '0) begin
+          head_select <= (FIFO_DEPTH + 1)'(1) << FIFO_DEPTH;
+        end else begin
+          head_select <= (FIFO_DEPTH + 1)'(1) << next_read_ptr;
         end
-        count <= count + COUNT_BITS'(write) - COUNT_BITS'(head_pop[vc]);
       end
     end
 
@@ -152,6 +173,7 @@ module hcu_ingress
     end
 
     // check buffer use
+    assert property (@(posedge clk) disable iff (rst) head_select == ((count == '0) ? (FIFO_DEPTH + 1)'(1) << FIFO_DEPTH : (FIFO_DEPTH + 1)'(1) << read_ptr));
     assert property (@(posedge clk) disable iff (rst) !(write && !head_pop[vc] && (count == COUNT_BITS'(FIFO_DEPTH))));
     assert property (@(posedge clk) disable iff (rst) !(head_pop[vc] && !head_valid[vc]));
   end
