@@ -1031,6 +1031,21 @@ module hcu_tb;
     wait_cycles(4);
   endtask
 
+  // Wait until a queue has had target flits taken since the run began.
+  task automatic wait_takes(input int port, input int vc, input int target);
+    int waited;
+    waited = 0;
+    while (bench.takes[port][vc] < target) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 2000) begin
+        bench.fail($sformatf("%s VC %0d took %0d flits, %0d expected", bench.rx_name(port), vc,
+                             bench.takes[port][vc], target));
+        break;
+      end
+    end
+  endtask
+
   task automatic wait_taken();
     while (bench.queued(RX_LINK) + bench.queued(RX_NODE) + bench.queued(RX_RTR) != 0) @(negedge clk);
     wait_cycles(12);
@@ -1349,6 +1364,7 @@ module hcu_tb;
 
   task automatic test_table_full();
     int taken [3];
+    int taken_before [2][2];
     int mark;
     bench.set_receivers(2, 2);
     reg_write_value(ADDR_TAG_BASE, 32'h033);
@@ -1361,7 +1377,8 @@ module hcu_tb;
       end
       bench.tag_outstanding[full_tag(0, index)] += 4;
     end
-    wait_cycles(80);
+    wait_takes(RX_LINK, 0, 32);
+    wait_cycles(60);
     if (bench.takes[RX_LINK][0] != 32) bench.fail($sformatf("link_rx VC 0 took %0d flits, expected 32", bench.takes[RX_LINK][0]));
     if (bench.credits[RX_LINK][0] != 0) bench.fail("link_rx VC 0 credits not withheld behind its blocked head");
     reg_read_check(ADDR_STATUS);
@@ -1388,7 +1405,9 @@ module hcu_tb;
       bench.tag_outstanding[full_tag(1, index)] += 4;
       bench.tag_outstanding[full_tag(2, index)] += 4;
     end
-    wait_cycles(100);
+    wait_takes(RX_LINK, 1, 40);
+    wait_takes(RX_NODE, 1, 32);
+    wait_cycles(40);
     reg_read_check(ADDR_STATUS);
 
     // node VC 0 fills the table
@@ -1397,7 +1416,8 @@ module hcu_tb;
       for (int slot = 0; slot < 4; slot++) bench.push_flit(RX_NODE, bench.charge_flit(full_tag(3, index), slot, 0, full_count(3, index), 2));
       bench.tag_outstanding[full_tag(3, index)] += 4;
     end
-    wait_cycles(80);
+    wait_takes(RX_NODE, 0, 32);
+    wait_cycles(40);
     if (bench.model.open_entries() != ENTRIES) begin
       bench.fail($sformatf("model holds %0d open entries, expected a full table", bench.model.open_entries()));
     end
@@ -1435,7 +1455,45 @@ module hcu_tb;
     reg_read_check(ADDR_STATUS);
     bench.send_hold[RX_LINK][1] = 0;
     drain(6000);
+
+    // Refill the table in the same order with every destination flipped, so
+    // that each entry has now been used toward both outputs.
+    bench.note("table filled again with every destination flipped");
+    reg_write_value(ADDR_TAG_BASE, 32'h037);
+    for (int port = 0; port < 2; port++) begin
+      for (int vc = 0; vc < 2; vc++) taken_before[port][vc] = bench.takes[port][vc];
+    end
+    for (int group = 0; group < 4; group++) begin
+      for (int index = 0; index < 8; index++) begin
+        for (int slot = 0; slot < 4; slot++) begin
+          bench.push_flit(group >= 2 ? RX_NODE : RX_LINK,
+                          bench.charge_flit(refill_tag(group, index), slot, group == 1 || group == 2, 2, 0));
+        end
+        bench.tag_outstanding[refill_tag(group, index)] += 4;
+      end
+      if (group == 0) wait_takes(RX_LINK, 0, taken_before[RX_LINK][0] + 32);
+      if (group == 2) wait_takes(RX_LINK, 1, taken_before[RX_LINK][1] + 32);
+      if (group == 2) wait_takes(RX_NODE, 1, taken_before[RX_NODE][1] + 32);
+      if (group == 3) wait_takes(RX_NODE, 0, taken_before[RX_NODE][0] + 32);
+    end
+    wait_cycles(20);
+    reg_read_check(ADDR_STATUS);
+    for (int group = 0; group < 4; group++) begin
+      for (int index = 0; index < 8; index++) begin
+        for (int slot = 0; slot < 4; slot++) begin
+          bench.push_flit(RX_NODE, bench.charge_flit(refill_tag(group, index), slot, 0, 2, 1));
+        end
+      end
+    end
+    drain(3000);
   endtask
+
+  // Owner 0x037 is local after the refill starts, 0x038 is not.
+  function automatic logic [TAG_W-1:0] refill_tag(input int group, input int index);
+    bit local_block;
+    local_block = (group == 3) ? index % 2 == 0 : group != 1;
+    return {local_block ? 9'h037 : 9'h038, 8'(group * 16 + index)};
+  endfunction
 
   task automatic test_credits();
     bench.set_receivers(2, 2);

@@ -1,17 +1,18 @@
 #!/bin/sh
-# Bench at LANES = 8
+# Bench at a chosen LANES
 
 set -u
+lanes=${1:?usage: bench_lanes.sh LANES}
 cd "$(dirname "$0")/.."
-work=build/bench_lanes8
+work=build/bench_lanes$lanes
 
 # copy the RTL and set LANES in the copy
 rm -rf "$work"
 mkdir -p "$work"
 cp -r rtl "$work/rtl"
-sed -i 's/localparam int LANES = 16;/localparam int LANES = 8;/' "$work/rtl/hcu_pkg.sv"
-if ! grep -q 'localparam int LANES = 8;' "$work/rtl/hcu_pkg.sv"; then
-  echo "bench_lanes8: LANES not found in hcu_pkg.sv"
+sed -i 's/localparam int LANES = [0-9]*;/localparam int LANES = '"$lanes"';/' "$work/rtl/hcu_pkg.sv"
+if ! grep -q "localparam int LANES = $lanes;" "$work/rtl/hcu_pkg.sv"; then
+  echo "bench_lanes$lanes: LANES not found in hcu_pkg.sv"
   exit 1
 fi
 
@@ -43,11 +44,11 @@ period=$(python3 -c "import json; print(json.load(open('design.json'))['clocks']
 python3 -c "import json; [print(p) for p in json.load(open('design.json'))['bench']['plusargs']]" > "$work/runs.txt"
 
 # build
-echo "bench_lanes8: building with LANES = 8"
+echo "bench_lanes$lanes: building with LANES = $lanes"
 if ! verilator --binary --timing -Wno-fatal -j 4 --top-module hcu_tb -I"$work/rtl" \
     $design_files "$work/icg_cell.sv" $bench_files --Mdir "$work/obj" -o hcu_tb > "$work/build.log" 2>&1; then
   grep -E '%Error|error:' "$work/build.log" | head -20
-  echo "bench_lanes8: FAIL (build, see $work/build.log)"
+  echo "bench_lanes$lanes: FAIL (build, see $work/build.log)"
   exit 1
 fi
 
@@ -74,7 +75,7 @@ while read -r args; do
 done < "$work/runs.txt"
 
 if [ $failed -ne 0 ]; then
-  echo "bench_lanes8: FAIL ($failed of $total runs)"
+  echo "bench_lanes$lanes: FAIL ($failed of $total runs)"
   exit 1
 fi
-echo "bench_lanes8: PASS ($total runs)"
+echo "bench_lanes$lanes: PASS ($total runs)"
