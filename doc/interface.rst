@@ -256,8 +256,10 @@ Combined flit
    * - values
      - The sums
 
-The entry takes its onward count from a contribution that arrived on
-``node_rx``. An entry that never receives one sends onward count 0.
+The entry takes its onward count from the contributions that arrive on
+``node_rx``, the latest one winning. Every node contribution to a block must
+carry the same onward count. An entry that never receives one sends onward
+count 0.
 
 The destination is decided once, when the entry is opened: the block is local
 when its owner equals ``TAG_BASE``, and its combined flits then leave on
@@ -304,7 +306,8 @@ is copied to three outputs, every copy under that output's credits.
      - Credit used
    * - ``link_tx``
      - always
-     - turned 0; VC 1 when ``CTRL.dateline`` is set, else the flit's VC
+     - turned 0; VC 1 when ``CTRL.dateline`` is set as the flit enters its
+       holding register, else the flit's VC
      - ``link_tx_credit`` of the VC that the copy leaves on
    * - ``node_tx``
      - always
@@ -347,8 +350,8 @@ dropped flit still returns its credit.
      - Case
      - Outcome
    * - ``ERR_ZERO``
-     - Charge flit with expected count 0
-     - Dropped before it opens an entry
+     - Charge flit with expected count 0, whether or not its tag is open
+     - Dropped at stage A, before any table lookup takes effect
    * - ``ERR_CLASS``
      - Potential flit on ``link_rx`` or ``node_rx``, or charge flit on
        ``rtr_rx``
