@@ -165,15 +165,13 @@ module hcu
   );
 
   // charge queues, index {node, VC}
-  logic [CHARGE_QUEUES-1:0][FLIT_W-1:0] queue_head_flit;
-  logic [CHARGE_QUEUES-1:0][FLIT_W-1:0] queue_taken_flit;
-  logic [CHARGE_QUEUES-1:0]             queue_head_valid;
-  logic [CHARGE_QUEUES-1:0]             queue_head_class;
-  logic [CHARGE_QUEUES-1:0][COUNT_W-1:0] queue_head_expected;
-  logic [CHARGE_QUEUES-1:0][TAG_W-1:0]  queue_head_tag;
-  logic [CHARGE_QUEUES-1:0]             queue_head_pop;
-  logic [CHARGE_QUEUES-1:0][28:0]       queue_taken_header;
-  logic [CHARGE_QUEUES-1:0][VALUES*VALUE_W-1:0] queue_taken_values;
+  logic [CHARGE_QUEUES-1:0][FLIT_W-1:0]                 queue_head_flit;
+  logic [CHARGE_QUEUES-1:0][FLIT_W-1:0]                 queue_taken_flit;
+  logic [CHARGE_QUEUES-1:0]                             queue_head_valid;
+  logic [CHARGE_QUEUES-1:0]                             queue_head_class;
+  logic [CHARGE_QUEUES-1:0][HDR_EXPECT_LO+COUNT_W-1:0]  queue_head_header;
+  logic [CHARGE_QUEUES-1:0]                             queue_head_pop;
+  logic [CHARGE_QUEUES-1:0][VALUES*VALUE_W-1:0]         queue_taken_values;
 
   assign queue_head_flit = {node_head_flit, link_head_flit};
   assign queue_taken_flit = {node_taken_flit, link_taken_flit};
@@ -183,9 +181,7 @@ module hcu
 
   for (genvar queue = 0; queue < CHARGE_QUEUES; queue++) begin : g_queue
     assign queue_head_class[queue] = queue_head_flit[queue][HDR_CLASS];
-    assign queue_head_expected[queue] = queue_head_flit[queue][HDR_EXPECT_LO +: COUNT_W];
-    assign queue_head_tag[queue] = queue_head_flit[queue][HDR_TAG_LO +: TAG_W];
-    assign queue_taken_header[queue] = queue_taken_flit[queue][28:0];
+    assign queue_head_header[queue] = queue_head_flit[queue][HDR_EXPECT_LO+COUNT_W-1:0];
     assign queue_taken_values[queue] = queue_taken_flit[queue][FLIT_W-1:HDR_W];
   end
 
@@ -210,10 +206,8 @@ module hcu
     .tag_base(tag_base),
     .head_valid(queue_head_valid),
     .head_class(queue_head_class),
-    .head_expected(queue_head_expected),
-    .head_tag(queue_head_tag),
+    .head_header(queue_head_header),
     .head_pop(queue_head_pop),
-    .taken_header(queue_taken_header),
     .m_valid(m_valid),
     .m_pass(m_pass),
     .m_queue(m_queue),

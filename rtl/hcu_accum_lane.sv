@@ -24,7 +24,7 @@ module hcu_accum_lane
   // operand and forward selects
   // Every lane keeps its own select flops on its own gated clock, next to
   // its adder. The keep attribute stops synthesis from merging the copies,
-  // which would put one select net across all 512 mux bits.
+  // which would drive every lane's mux bits from one select net.
   logic                operand_clk;
   logic [VALUE_W-1:0]  operand;
   (* keep *) logic     take_sum;
@@ -46,13 +46,47 @@ module hcu_accum_lane
     take_sram <= take_sram_next;
   end
 
-  // forwarding mux and adder
+  // forwarding mux
   // With no select set (first contribution) the old value is zero.
   logic [VALUE_W-1:0] old_value;
-  logic [VALUE_W-1:0] sum_next;
 
   assign old_value = ({VALUE_W{take_sum}} & sum) | ({VALUE_W{take_delayed}} & sum_delayed) | ({VALUE_W{take_sram}} & sram_data);
-  assign sum_next = operand + old_value;
+
+  // Kogge-Stone adder
+  // The carries are written out as a prefix tree so that the loop keeps
+  // five prefix levels whatever adder map synthesis would pick for a plain +.
+  localparam int LEVELS = 5;
+
+  logic [LEVELS:0][VALUE_W-1:0]   carry_generate;
+  logic [LEVELS-1:0][VALUE_W-1:0] carry_propagate;
+  logic [VALUE_W-1:0]             half_sum;
+  logic [VALUE_W-1:0]             sum_next;
+
+  assign half_sum = operand ^ old_value;
+  assign carry_generate[0] = operand & old_value;
+  assign carry_propagate[0] = half_sum;
+
+  for (genvar level = 0; level < LEVELS; level++) begin : g_level
+    localparam int SPAN = 1 << level;
+
+    for (genvar position = 0; position < VALUE_W; position++) begin : g_position
+      if (position >= SPAN) begin : g_combine
+        assign carry_generate[level+1][position] = carry_generate[level][position] | (carry_propagate[level][position] & carry_generate[level][position-SPAN]);
+      end else begin : g_pass
+        assign carry_generate[level+1][position] = carry_generate[level][position];
+      end
+
+      if (level < LEVELS - 1) begin : g_propagate
+        if (position >= SPAN) begin : g_combine
+          assign carry_propagate[level+1][position] = carry_propagate[level][position] & carry_propagate[level][position-SPAN];
+        end else begin : g_pass
+          assign carry_propagate[level+1][position] = carry_propagate[level][position];
+        end
+      end
+    end
+  end
+
+  assign sum_next = half_sum ^ {carry_generate[LEVELS][VALUE_W-2:0], 1'b0};
 
   // sum register
   logic sum_clk;

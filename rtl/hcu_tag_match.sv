@@ -12,10 +12,8 @@ module hcu_tag_match
 
   input  logic [CHARGE_QUEUES-1:0]               head_valid,
   input  logic [CHARGE_QUEUES-1:0]               head_class,
-  input  logic [CHARGE_QUEUES-1:0][COUNT_W-1:0]  head_expected,
-  input  logic [CHARGE_QUEUES-1:0][TAG_W-1:0]    head_tag,
+  input  logic [CHARGE_QUEUES-1:0][HDR_EXPECT_LO+COUNT_W-1:0] head_header,
   output logic [CHARGE_QUEUES-1:0]               head_pop,
-  input  logic [CHARGE_QUEUES-1:0][28:0]         taken_header,
 
   output logic                                   m_valid,
   output logic                                   m_pass,
@@ -59,35 +57,66 @@ module hcu_tag_match
   logic [1:0][1:0][RESERVE_W-1:0]              reserved;
 
   // stage M payload
+  // Stage A registers the entry, allocation and destination of every queue
+  // head together with the one-hot grant, and stage M selects among them. This
+  // keeps the arbiter out of the paths into the 5-bit entry.
+  logic [CHARGE_QUEUES-1:0]                    m_grant;
+  logic [CHARGE_QUEUES-1:0][ENTRY_W-1:0]       m_candidate_entry;
+  logic [CHARGE_QUEUES-1:0]                    m_candidate_alloc;
+  logic [CHARGE_QUEUES-1:0]                    m_candidate_dest;
   logic                                        m_alloc;
   logic [ENTRY_W-1:0]                          m_entry;
 
-  // fields of the flit at stage M
+  always_comb begin
+    m_alloc = 1'b0;
+    m_entry = '0;
+    m_dest = 1'b0;
+    for (int queue = 0; queue < CHARGE_QUEUES; queue++) begin
+      m_alloc = m_alloc | (m_grant[queue] & m_candidate_alloc[queue]);
+      m_entry = m_entry | ({ENTRY_W{m_grant[queue]}} & m_candidate_entry[queue]);
+      m_dest = m_dest | (m_grant[queue] & m_candidate_dest[queue]);
+    end
+  end
+
+  assign m_queue = {m_grant[3] | m_grant[2], m_grant[3] | m_grant[1]};
+
+  // header fields of each queue head
+  logic [CHARGE_QUEUES-1:0][TAG_W-1:0]         head_tag;
+  logic [CHARGE_QUEUES-1:0][COUNT_W-1:0]       head_expected;
+
+  for (genvar queue = 0; queue < CHARGE_QUEUES; queue++) begin : g_fields
+    assign head_tag[queue] = head_header[queue][HDR_TAG_LO +: TAG_W];
+    assign head_expected[queue] = head_header[queue][HDR_EXPECT_LO +: COUNT_W];
+  end
+
+  // Stage A keeps the header of the flit it issues, so that the compare
+  // with the entry being opened starts from flops.
+  logic [HDR_EXPECT_LO+COUNT_W-1:0]            m_header_in;
   logic [TAG_W-1:0]                            m_tag;
   logic [1:0]                                  m_slot;
   logic [COUNT_W-1:0]                          m_expected_in;
   logic [COUNT_W-1:0]                          m_onward_in;
 
-  assign m_tag = taken_header[m_queue][HDR_TAG_LO +: TAG_W];
-  assign m_slot = taken_header[m_queue][1:0];
-  assign m_expected_in = taken_header[m_queue][HDR_EXPECT_LO +: COUNT_W];
-  assign m_onward_in = taken_header[m_queue][HDR_ONWARD_LO +: COUNT_W];
+  assign m_tag = m_header_in[HDR_TAG_LO +: TAG_W];
+  assign m_slot = m_header_in[1:0];
+  assign m_expected_in = m_header_in[HDR_EXPECT_LO +: COUNT_W];
+  assign m_onward_in = m_header_in[HDR_ONWARD_LO +: COUNT_W];
 
   // first pass at stage M
   logic m_first_pass;
 
   assign m_first_pass = m_valid && !m_pass;
 
-  // Treat the entry that stage M is opening as occupied and matchable,
-  // because the table is written only at the end of M.
-  logic               pending;
-  logic [ENTRIES-1:0] occupied;
+  // The entry that stage M is opening must match, because the table is
+  // written only at the end of M.
+  logic pending;
 
   assign pending = m_first_pass && m_alloc;
 
-  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_occupied
-    assign occupied[entry] = entry_valid[entry] || (pending && (m_entry == ENTRY_W'(entry)));
-  end
+  // Entries in use are tracked in their own flops, set when stage A opens
+  // an entry and cleared when M releases it, so that the free search starts
+  // from flops.
+  logic [ENTRIES-1:0] occupied;
 
   // find the lowest free entry
   logic               free_any;
@@ -139,17 +168,16 @@ module hcu_tag_match
 
   for (genvar rclass = 0; rclass < 2; rclass++) begin : g_entry_room
     for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
-      assign entry_room[rclass][entry] = room[entry_dest[entry]][rclass];
+      assign entry_room[rclass][entry] = entry_dest[entry] ? room[1][rclass] : room[0][rclass];
     end
   end
 
   // compare each queue head with the table
   logic [CHARGE_QUEUES-1:0]               hit;
-  logic [CHARGE_QUEUES-1:0][ENTRY_W-1:0]  hit_index;
-  logic [CHARGE_QUEUES-1:0]               hit_dest;
-  logic [CHARGE_QUEUES-1:0]               new_dest;
   logic [CHARGE_QUEUES-1:0]               drop;
   logic [CHARGE_QUEUES-1:0]               ready;
+  logic [CHARGE_QUEUES-1:0][ENTRY_W-1:0]  candidate_entry;
+  logic [CHARGE_QUEUES-1:0]               candidate_dest;
 
   for (genvar queue = 0; queue < CHARGE_QUEUES; queue++) begin : g_head
     localparam int RCLASS = queue % 2;
@@ -159,6 +187,9 @@ module hcu_tag_match
     logic               hit_room;
     logic               alloc_room;
     logic [ENTRY_W-1:0] match_index;
+    logic [ENTRY_W-1:0] hit_index;
+    logic               hit_dest;
+    logic               new_dest;
 
     for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_match
       assign match[entry] = entry_valid[entry] && (entry_tag[entry] == head_tag[queue]);
@@ -174,15 +205,19 @@ module hcu_tag_match
     end
 
     assign hit[queue] = (|match) || pending_match;
-    assign hit_index[queue] = pending_match ? m_entry : match_index;
-    assign hit_dest[queue] = (|(match & entry_dest)) || (pending_match && m_dest);
-    assign hit_room = (|(match & entry_room[RCLASS])) || (pending_match && room[m_dest][RCLASS]);
+    assign hit_index = pending_match ? m_entry : match_index;
+    assign hit_dest = (|(match & entry_dest)) || (pending_match && m_dest);
+    assign hit_room = (|(match & entry_room[RCLASS])) || (pending_match && (m_dest ? room[1][RCLASS] : room[0][RCLASS]));
 
-    assign new_dest[queue] = head_tag[queue][OWNER_LO +: OWNER_W] == tag_base;
-    assign alloc_room = free_any && quota_ok[queue] && room[new_dest[queue]][RCLASS];
+    assign new_dest = head_tag[queue][OWNER_LO +: OWNER_W] == tag_base;
+    assign alloc_room = free_any && quota_ok[queue] && (new_dest ? room[1][RCLASS] : room[0][RCLASS]);
 
     assign drop[queue] = head_class[queue] || (head_expected[queue] == '0);
     assign ready[queue] = head_valid[queue] && (drop[queue] || (hit[queue] ? hit_room : alloc_room));
+
+    // candidate for stage M
+    assign candidate_entry[queue] = hit[queue] ? hit_index : free_index;
+    assign candidate_dest[queue] = hit[queue] ? hit_dest : new_dest;
 
     // check for one matching entry
     assert property (@(posedge clk) disable iff (rst) ((match & (match - 1'b1)) == '0) && !(pending_match && (|match)));
@@ -257,10 +292,11 @@ module hcu_tag_match
   );
 
   always_ff @(posedge issue_clk) begin
-    m_queue <= chosen;
-    m_alloc <= !hit[chosen];
-    m_entry <= hit[chosen] ? hit_index[chosen] : free_index;
-    m_dest <= hit[chosen] ? hit_dest[chosen] : new_dest[chosen];
+    m_grant <= head_pop;
+    m_header_in <= head_header[chosen];
+    m_candidate_entry <= candidate_entry;
+    m_candidate_alloc <= ~hit;
+    m_candidate_dest <= candidate_dest;
   end
 
   // count dropped flits
@@ -286,15 +322,23 @@ module hcu_tag_match
   logic [COUNT_W-1:0] count_next;
   logic               vc_next;
 
-  assign count = m_alloc ? '0 : slot_count[m_entry][m_slot];
-  assign count_vc = !m_alloc && slot_vc[m_entry][m_slot];
-  assign done = !m_alloc && slot_done[m_entry][m_slot];
+  logic [SLOTS-1:0][COUNT_W-1:0] entry_counts;
+  logic [SLOTS-1:0]              entry_vcs;
+  logic [SLOTS-1:0]              entry_done;
+
+  assign entry_counts = slot_count[m_entry];
+  assign entry_vcs = slot_vc[m_entry];
+  assign entry_done = slot_done[m_entry];
+
+  assign count = m_alloc ? '0 : entry_counts[m_slot];
+  assign count_vc = !m_alloc && entry_vcs[m_slot];
+  assign done = !m_alloc && entry_done[m_slot];
 
   always_comb begin
     others_done = !m_alloc;
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (m_slot != 2'(slot)) begin
-        others_done = others_done && slot_done[m_entry][slot];
+        others_done = others_done && entry_done[slot];
       end
     end
   end
@@ -327,6 +371,32 @@ module hcu_tag_match
 
   assign update = m_first_pass && !done;
   assign release_entry = update && m_last && others_done;
+
+  // track entries in use
+  logic opening;
+  logic occupied_clk;
+
+  assign opening = issue && !hit[chosen];
+
+  hcu_clock_gate u_occupied_gate (
+    .clk(clk),
+    .rst(rst),
+    .enable(opening || release_entry),
+    .scan_en(scan_en),
+    .gated_clk(occupied_clk)
+  );
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_occupied
+    always_ff @(posedge occupied_clk) begin
+      if (rst) begin
+        occupied[entry] <= 1'b0;
+      end else if (opening && (free_index == ENTRY_W'(entry))) begin
+        occupied[entry] <= 1'b1;
+      end else if (release_entry && (m_entry == ENTRY_W'(entry))) begin
+        occupied[entry] <= 1'b0;
+      end
+    end
+  end
 
   // table entries
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
