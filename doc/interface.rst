@@ -459,6 +459,10 @@ Meeting requests
        either.
    * - ``CTRL`` written during traffic
      - The new value applies from some cycle before ``reg_ack`` rises.
+   * - Contribution that reaches stage A in the cycle in which its block's
+       last flit slot completes
+     - Dropped and counted in ``ERR_EXTRA``. One cycle later the same flit
+       opens a new entry.
    * - Error counted in the cycle of a clearing write
      - The clear wins and that error is not counted.
    * - Egress credit pulse in the cycle the egress sends on that VC
@@ -490,6 +494,10 @@ own clock domain. In ``test_mode`` the pins drive the resets directly.
        traffic are not affected. An access in progress may or may not take
        effect, and the port then finishes the core side of it before it
        acknowledges a new request.
+
+At power-up ``reg_rst_n`` must be low for its minimum length before ``rst_n``
+is released. Until the register-port side has been reset its request flag is
+unknown, and the core could take it for an access.
 
 While a domain is in reset its ports ignore ``*_valid`` and ``reg_req``,
 return no credit, and drive ``*_valid`` and ``reg_ack`` low. A master may raise
