@@ -129,14 +129,20 @@ module hcu
   );
 
   // charge ingress
+  // Stage A reads only the registered head headers, so the full heads of
+  // the charge queues are left open.
   logic [1:0]              link_head_valid;
-  logic [1:0][FLIT_W-1:0]  link_head_flit;
+  logic [1:0][HDR_W-1:0]   link_head_header;
   logic [1:0]              link_head_pop;
   logic [1:0][FLIT_W-1:0]  link_taken_flit;
   logic [1:0]              node_head_valid;
-  logic [1:0][FLIT_W-1:0]  node_head_flit;
+  logic [1:0][HDR_W-1:0]   node_head_header;
   logic [1:0]              node_head_pop;
   logic [1:0][FLIT_W-1:0]  node_taken_flit;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0][FLIT_W-1:0]  link_head_flit;
+  logic [1:0][FLIT_W-1:0]  node_head_flit;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   hcu_ingress u_link_rx (
     .clk(clk),
@@ -147,6 +153,7 @@ module hcu
     .rx_credit(link_rx_credit),
     .head_valid(link_head_valid),
     .head_flit(link_head_flit),
+    .head_header(link_head_header),
     .head_pop(link_head_pop),
     .taken_flit(link_taken_flit)
   );
@@ -160,12 +167,13 @@ module hcu
     .rx_credit(node_rx_credit),
     .head_valid(node_head_valid),
     .head_flit(node_head_flit),
+    .head_header(node_head_header),
     .head_pop(node_head_pop),
     .taken_flit(node_taken_flit)
   );
 
   // charge queues, index {node, VC}
-  logic [CHARGE_QUEUES-1:0][FLIT_W-1:0]                 queue_head_flit;
+  logic [CHARGE_QUEUES-1:0][HDR_W-1:0]                  queue_full_header;
   logic [CHARGE_QUEUES-1:0][FLIT_W-1:0]                 queue_taken_flit;
   logic [CHARGE_QUEUES-1:0]                             queue_head_valid;
   logic [CHARGE_QUEUES-1:0]                             queue_head_class;
@@ -173,15 +181,15 @@ module hcu
   logic [CHARGE_QUEUES-1:0]                             queue_head_pop;
   logic [CHARGE_QUEUES-1:0][VALUES*VALUE_W-1:0]         queue_taken_values;
 
-  assign queue_head_flit = {node_head_flit, link_head_flit};
+  assign queue_full_header = {node_head_header, link_head_header};
   assign queue_taken_flit = {node_taken_flit, link_taken_flit};
   assign queue_head_valid = {node_head_valid, link_head_valid};
   assign link_head_pop = queue_head_pop[1:0];
   assign node_head_pop = queue_head_pop[3:2];
 
   for (genvar queue = 0; queue < CHARGE_QUEUES; queue++) begin : g_queue
-    assign queue_head_class[queue] = queue_head_flit[queue][HDR_CLASS];
-    assign queue_head_header[queue] = queue_head_flit[queue][HDR_EXPECT_LO+COUNT_W-1:0];
+    assign queue_head_class[queue] = queue_full_header[queue][HDR_CLASS];
+    assign queue_head_header[queue] = queue_full_header[queue][HDR_EXPECT_LO+COUNT_W-1:0];
     assign queue_taken_values[queue] = queue_taken_flit[queue][FLIT_W-1:HDR_W];
   end
 
@@ -325,8 +333,10 @@ module hcu
   logic [1:0]              rtr_head_valid;
   logic [1:0][FLIT_W-1:0]  rtr_head_flit;
   logic [1:0]              rtr_head_pop;
-  // Replication reads the head only, so the taken flit of rtr_rx is left open.
+  // Replication reads the full head only, so the header copy and the taken
+  // flit of rtr_rx are left open.
   /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0][HDR_W-1:0]   rtr_head_header;
   logic [1:0][FLIT_W-1:0]  rtr_taken_flit;
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -339,6 +349,7 @@ module hcu
     .rx_credit(rtr_rx_credit),
     .head_valid(rtr_head_valid),
     .head_flit(rtr_head_flit),
+    .head_header(rtr_head_header),
     .head_pop(rtr_head_pop),
     .taken_flit(rtr_taken_flit)
   );

@@ -13,6 +13,7 @@ module hcu_ingress
 
   output logic [1:0]                  head_valid,
   output logic [1:0][FLIT_W-1:0]      head_flit,
+  output logic [1:0][HDR_W-1:0]       head_header,
   input  logic [1:0]                  head_pop,
   output logic [1:0][FLIT_W-1:0]      taken_flit
 );
@@ -89,9 +90,8 @@ module hcu_ingress
     logic [PTR_W-1:0]                  read_ptr;
     logic [PTR_W-1:0]                  taken_ptr;
     logic [COUNT_BITS-1:0]             count;
-    logic [COUNT_BITS-1:0]             next_count;
-    logic [PTR_W-1:0]                  next_read_ptr;
     logic [FIFO_DEPTH:0]               head_select;
+    logic [HDR_W-1:0]                  fifo_header;
     logic                              write;
     logic                              pointer_clk;
 
@@ -113,6 +113,11 @@ module hcu_ingress
 
     assign taken_flit[vc] = storage[taken_ptr];
 
+    // head header
+    // Stage A reads a registered copy of the buffered head's header, so its
+    // tag compare does not wait for the full-width head multiplexer.
+    assign head_header[vc] = head_select[FIFO_DEPTH] ? port_flit[HDR_W-1:0] : fifo_header;
+
     // storage entries
     for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_entry
       logic [FLIT_W-1:0] value;
@@ -133,14 +138,39 @@ module hcu_ingress
       assign storage[entry] = value;
     end
 
-    // pointers and count
-    assign next_count = count + COUNT_BITS'(write) - COUNT_BITS'(head_pop[vc]);
-    assign next_read_ptr = read_ptr + PTR_W'(head_pop[vc]);
+    // next state with and without a pop
+    // Every next value is prepared for both outcomes from registers alone,
+    // and head_pop, which arrives late from the stage A arbiter, only picks
+    // one of the two.
+    logic [COUNT_BITS-1:0]  count_stay;
+    logic [COUNT_BITS-1:0]  count_pop;
+    logic [PTR_W-1:0]       read_ptr_pop;
+    logic [FIFO_DEPTH:0]    select_stay;
+    logic [FIFO_DEPTH:0]    select_pop;
+    logic [HDR_W-1:0]       header_stay;
+    logic [HDR_W-1:0]       header_pop;
+    logic [HDR_W-1:0]       after_header;
 
+    assign count_stay = count + COUNT_BITS'(write);
+    assign count_pop = count_stay - 1'b1;
+    assign read_ptr_pop = read_ptr + 1'b1;
+
+    assign select_stay = (count_stay == '0) ? (FIFO_DEPTH + 1)'(1) << FIFO_DEPTH : (FIFO_DEPTH + 1)'(1) << read_ptr;
+    assign select_pop = (count_pop == '0) ? (FIFO_DEPTH + 1)'(1) << FIFO_DEPTH : (FIFO_DEPTH + 1)'(1) << read_ptr_pop;
+
+    // The entry after the head is the one being written when only one flit
+    // is buffered, so its header then comes from the port register.
+    assign after_header = storage[read_ptr_pop][HDR_W-1:0];
+    assign header_stay = (count == '0) ? port_flit[HDR_W-1:0] : fifo_header;
+    assign header_pop = (count == COUNT_BITS'(1)) ? port_flit[HDR_W-1:0] : after_header;
+
+    // pointers and count
+    // The gate is open whenever a pop is possible, so head_pop stays out of
+    // the clock gate enable.
     hcu_clock_gate u_pointer_gate (
       .clk(clk),
       .rst(rst),
-      .enable(write || head_pop[vc]),
+      .enable(head_valid[vc]),
       .scan_en(scan_en),
       .gated_clk(pointer_clk)
     );
@@ -155,20 +185,25 @@ module hcu_ingress
         if (write) begin
           write_ptr <= write_ptr + 1'b1;
         end
-        read_ptr <= next_read_ptr;
-        count <= next_count;
-        if (next_count == '0) begin
-          head_select <= (FIFO_DEPTH + 1)'(1) << FIFO_DEPTH;
+        if (head_pop[vc]) begin
+          read_ptr <= read_ptr_pop;
+          count <= count_pop;
+          head_select <= select_pop;
         end else begin
-          head_select <= (FIFO_DEPTH + 1)'(1) << next_read_ptr;
+          count <= count_stay;
+          head_select <= select_stay;
         end
       end
     end
 
-    // Keep taken_ptr out of reset: it is read only after a pop has loaded it.
+    // Keep the header copy and taken_ptr out of reset: the copy is read only
+    // while a flit is buffered, and taken_ptr only after a pop has loaded it.
     always_ff @(posedge pointer_clk) begin
       if (head_pop[vc]) begin
         taken_ptr <= read_ptr;
+        fifo_header <= header_pop;
+      end else begin
+        fifo_header <= header_stay;
       end
     end
 
@@ -176,6 +211,7 @@ module hcu_ingress
     assert property (@(posedge clk) disable iff (rst) head_select == ((count == '0) ? (FIFO_DEPTH + 1)'(1) << FIFO_DEPTH : (FIFO_DEPTH + 1)'(1) << read_ptr));
     assert property (@(posedge clk) disable iff (rst) !(write && !head_pop[vc] && (count == COUNT_BITS'(FIFO_DEPTH))));
     assert property (@(posedge clk) disable iff (rst) !(head_pop[vc] && !head_valid[vc]));
+    assert property (@(posedge clk) disable iff (rst) (count == '0) || (fifo_header == storage[read_ptr][HDR_W-1:0]));
   end
 
 endmodule

@@ -134,33 +134,52 @@ module hcu_tag_match
   end
 
   // quota check
+  // Both outcomes of the open count are compared before the entry at stage
+  // M is known, so only the pending flag selects.
   logic [CHARGE_QUEUES-1:0] quota_ok;
 
   for (genvar queue = 0; queue < CHARGE_QUEUES; queue++) begin : g_quota
-    logic [QUOTA_W-1:0] used;
+    logic below_quota;
+    logic below_quota_pending;
 
-    assign used = open_count[queue] + QUOTA_W'(pending && (m_queue == QUEUE_W'(queue)));
-    assign quota_ok[queue] = used < QUOTA_W'(QUOTA);
+    assign below_quota = open_count[queue] < QUOTA_W'(QUOTA);
+    assign below_quota_pending = open_count[queue] < QUOTA_W'(QUOTA - 1);
+    assign quota_ok[queue] = (pending && (m_queue == QUEUE_W'(queue))) ? below_quota_pending : below_quota;
   end
 
   // Count the flit at stage M as possibly last, and a queue slot as free
   // in the cycle its release pulse arrives.
+  // The counts are compared against every limit they can meet in this
+  // cycle, from registers alone, and the flit at M and the release pulses
+  // pick the result. Stage A records the class and destination of each
+  // flit it issues (m_kind), which is the flit at its first pass at M.
+  logic [1:0][1:0] m_kind;
   logic [1:0][1:0] room;
 
   for (genvar dest = 0; dest < 2; dest++) begin : g_room
-    logic [1:0][RESERVE_W-1:0] in_flight;
-    logic [RESERVE_W-1:0]      total;
+    logic [RESERVE_W-1:0] total;
+    logic [3:0]           total_below;
+    logic [2:0]           vc0_below;
+    logic [1:0]           total_step;
+    logic [1:0]           vc0_step;
 
-    for (genvar rclass = 0; rclass < 2; rclass++) begin : g_class
-      logic at_m;
+    assign total = reserved[dest][0] + reserved[dest][1];
 
-      assign at_m = m_first_pass && (m_dest == 1'(dest)) && (m_queue[0] == 1'(rclass));
-      assign in_flight[rclass] = reserved[dest][rclass] + RESERVE_W'(at_m) - RESERVE_W'(free_pulse[dest][rclass]);
+    for (genvar step = 0; step < 4; step++) begin : g_total
+      assign total_below[step] = total < RESERVE_W'(COMPLETION_DEPTH - 1 + step);
     end
 
-    assign total = in_flight[0] + in_flight[1];
-    assign room[dest][1] = total < RESERVE_W'(COMPLETION_DEPTH);
-    assign room[dest][0] = room[dest][1] && (in_flight[0] < RESERVE_W'(COMPLETION_VC_CAP));
+    for (genvar step = 0; step < 3; step++) begin : g_vc0
+      assign vc0_below[step] = reserved[dest][0] < RESERVE_W'(COMPLETION_VC_CAP - 1 + step);
+    end
+
+    // index 1 is the limit itself, one lower for the flit at M, one higher
+    // for each release pulse
+    assign total_step = 2'd1 - 2'(|m_kind[dest]) + 2'(free_pulse[dest][0]) + 2'(free_pulse[dest][1]);
+    assign vc0_step = 2'd1 - 2'(m_kind[dest][0]) + 2'(free_pulse[dest][0]);
+
+    assign room[dest][1] = total_below[total_step];
+    assign room[dest][0] = room[dest][1] && vc0_below[vc0_step];
   end
 
   // room for each entry's destination
@@ -174,6 +193,7 @@ module hcu_tag_match
 
   // compare each queue head with the table
   logic [CHARGE_QUEUES-1:0]               hit;
+  logic [CHARGE_QUEUES-1:0]               zero_expected;
   logic [CHARGE_QUEUES-1:0]               drop;
   logic [CHARGE_QUEUES-1:0]               ready;
   logic [CHARGE_QUEUES-1:0][ENTRY_W-1:0]  candidate_entry;
@@ -212,7 +232,8 @@ module hcu_tag_match
     assign new_dest = head_tag[queue][OWNER_LO +: OWNER_W] == tag_base;
     assign alloc_room = free_any && quota_ok[queue] && (new_dest ? room[1][RCLASS] : room[0][RCLASS]);
 
-    assign drop[queue] = head_class[queue] || (head_expected[queue] == '0);
+    assign zero_expected[queue] = head_expected[queue] == '0;
+    assign drop[queue] = head_class[queue] || zero_expected[queue];
     assign ready[queue] = head_valid[queue] && (drop[queue] || (hit[queue] ? hit_room : alloc_room));
 
     // candidate for stage M
@@ -229,20 +250,28 @@ module hcu_tag_match
   assign accept = charge_enable && !((PASSES > 1) && m_first_pass);
 
   // round-robin choice
-  logic [QUEUE_W-1:0] turn;
-  logic [QUEUE_W-1:0] chosen;
-  logic               granted;
+  // Priorities follow from the registered last grant (turn), so they are
+  // settled before the heads are compared. A queue is popped when it is
+  // ready and no ready queue is ahead of it.
+  logic [QUEUE_W-1:0]                          turn;
+  logic [CHARGE_QUEUES-1:0][CHARGE_QUEUES-1:0] ahead;
+  logic [QUEUE_W-1:0]                          chosen;
+  logic                                        granted;
 
   always_comb begin
-    chosen = '0;
-    granted = 1'b0;
-    for (int offset = CHARGE_QUEUES; offset >= 1; offset--) begin
-      if (accept && ready[turn + QUEUE_W'(offset)]) begin
-        chosen = turn + QUEUE_W'(offset);
-        granted = 1'b1;
+    for (int queue = 0; queue < CHARGE_QUEUES; queue++) begin
+      for (int other = 0; other < CHARGE_QUEUES; other++) begin
+        ahead[queue][other] = (QUEUE_W'(other) - turn - 1'b1) < (QUEUE_W'(queue) - turn - 1'b1);
       end
     end
   end
+
+  for (genvar queue = 0; queue < CHARGE_QUEUES; queue++) begin : g_pop
+    assign head_pop[queue] = accept && ready[queue] && !(|(ready & ahead[queue]));
+  end
+
+  assign granted = |head_pop;
+  assign chosen = {head_pop[3] | head_pop[2], head_pop[3] | head_pop[1]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -252,20 +281,48 @@ module hcu_tag_match
     end
   end
 
-  for (genvar queue = 0; queue < CHARGE_QUEUES; queue++) begin : g_pop
-    assign head_pop[queue] = granted && (chosen == QUEUE_W'(queue));
-  end
-
   // issue into stage M
-  logic issue;
+  logic                      issue;
+  logic                      opening;
+  logic [HDR_EXPECT_LO+COUNT_W-1:0] chosen_header;
 
-  assign issue = granted && !drop[chosen];
+  assign issue = |(head_pop & ~drop);
+  assign opening = |(head_pop & ~drop & ~hit);
+
+  always_comb begin
+    chosen_header = '0;
+    for (int queue = 0; queue < CHARGE_QUEUES; queue++) begin
+      chosen_header = chosen_header | ({(HDR_EXPECT_LO + COUNT_W){head_pop[queue]}} & head_header[queue]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       m_valid <= 1'b0;
     end else begin
       m_valid <= issue || ((PASSES > 1) && m_first_pass);
+    end
+  end
+
+  // record the destination and class of the issued flit
+  for (genvar dest = 0; dest < 2; dest++) begin : g_kind
+    for (genvar rclass = 0; rclass < 2; rclass++) begin : g_class
+      logic [CHARGE_QUEUES-1:0] issued;
+
+      for (genvar queue = 0; queue < CHARGE_QUEUES; queue++) begin : g_queue
+        assign issued[queue] = head_pop[queue] && !drop[queue] && (candidate_dest[queue] == 1'(dest)) && ((queue % 2) == rclass);
+      end
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          m_kind[dest][rclass] <= 1'b0;
+        end else begin
+          m_kind[dest][rclass] <= |issued;
+        end
+      end
+
+      // check the record against stage M
+      assert property (@(posedge clk) disable iff (rst) m_kind[dest][rclass] == (m_first_pass && (m_dest == 1'(dest)) && (m_queue[0] == 1'(rclass))));
     end
   end
 
@@ -281,19 +338,25 @@ module hcu_tag_match
     assign m_pass = 1'b0;
   end
 
+  // The payload gate opens whenever stage A could issue, not on the issue
+  // itself, to keep the arbiter out of the enable. A cycle without an issue
+  // loads a payload that stage M ignores, because m_valid is low.
+  logic might_issue;
   logic issue_clk;
+
+  assign might_issue = accept && (|head_valid);
 
   hcu_clock_gate u_issue_gate (
     .clk(clk),
     .rst(rst),
-    .enable(issue),
+    .enable(might_issue),
     .scan_en(scan_en),
     .gated_clk(issue_clk)
   );
 
   always_ff @(posedge issue_clk) begin
     m_grant <= head_pop;
-    m_header_in <= head_header[chosen];
+    m_header_in <= chosen_header;
     m_candidate_entry <= candidate_entry;
     m_candidate_alloc <= ~hit;
     m_candidate_dest <= candidate_dest;
@@ -305,8 +368,8 @@ module hcu_tag_match
       err_zero <= 1'b0;
       err_class <= 1'b0;
     end else begin
-      err_zero <= granted && !head_class[chosen] && (head_expected[chosen] == '0);
-      err_class <= granted && head_class[chosen];
+      err_zero <= |(head_pop & ~head_class & zero_expected);
+      err_class <= |(head_pop & head_class);
     end
   end
 
@@ -373,15 +436,12 @@ module hcu_tag_match
   assign release_entry = update && m_last && others_done;
 
   // track entries in use
-  logic opening;
   logic occupied_clk;
-
-  assign opening = issue && !hit[chosen];
 
   hcu_clock_gate u_occupied_gate (
     .clk(clk),
     .rst(rst),
-    .enable(opening || release_entry),
+    .enable(might_issue || release_entry),
     .scan_en(scan_en),
     .gated_clk(occupied_clk)
   );
