@@ -37,3 +37,40 @@ model:
 .PHONY: help bench mutants bench-lanes8 bench-lanes16 model
 
 -include flow/flow.mk
+
+# CI: flow through global placement
+
+# CI places without the timing- and routability-driven passes, which take
+# two thirds of the placement time at this size and change no check made here.
+place-global: floorplan
+	$(call flow_stage,place_global,floorplan,$(FLOW_PLACE_INPUTS),GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,3_3_place_gp.odb)
+
+early-global: place-global
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff/early
+
+check-floorplan-global: place-global
+	HCU_CHECK_FLOORPLAN=$(FLOW_RESULTS)/2_floorplan.odb HCU_CHECK_PLACED=$(FLOW_RESULTS)/3_3_place_gp.odb \
+	  HCU_CHECK_CONFIG=flow/config.mk openroad -no_init -threads 4 -exit tests/check_floorplan.tcl
+
+ci-flow: place-global
+	$(MAKE) --no-print-directory early-global
+	$(MAKE) --no-print-directory check-floorplan-global
+	$(MAKE) --no-print-directory check-floorplan-case
+
+# Run the function groups beside the flow, then report both
+test:
+	@mkdir -p $(BUILD)/ci
+	@echo "test: function groups and flow to global placement, side by side"
+	@( $(MAKE) --no-print-directory mutants > $(BUILD)/ci/function.log 2>&1; echo $$? > $(BUILD)/ci/function.status ) & \
+	( $(MAKE) --no-print-directory ci-flow > $(BUILD)/ci/flow.log 2>&1; echo $$? > $(BUILD)/ci/flow.status ) & \
+	wait
+	@passed=0; failed=0; \
+	for part in function flow; do \
+	  status=$$(cat $(BUILD)/ci/$$part.status 2>/dev/null || echo missing); \
+	  echo "== $$part (exit $$status)"; tail -25 $(BUILD)/ci/$$part.log; \
+	  if [ "$$status" = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+.PHONY: place-global early-global check-floorplan-global ci-flow test

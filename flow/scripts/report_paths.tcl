@@ -32,7 +32,7 @@ proc value_or_zero {dictionary key} {
 # forwarding mux and the adder back into the same register. Stage A ends at
 # the registered grant and entry in the tag matcher.
 set loop_pattern {^u_accum\.g_lane\\?\[\d+\\?\]\.u_lane\.sum\\?\[}
-set stage_a_pattern {^u_tag_match\.(m_queue|m_alloc|m_entry|m_dest|m_valid|turn)}
+set stage_a_pattern {^u_tag_match\.(m_\w+|turn|err_zero|err_class)(\\?\[|\$)}
 set loop_from [register_pins $block $loop_pattern CLK]
 set loop_to [concat [register_pins $block $loop_pattern D] [register_pins $block $loop_pattern SI]]
 set stage_a_to [concat [register_pins $block $stage_a_pattern D] [register_pins $block $stage_a_pattern SI]]

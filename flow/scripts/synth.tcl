@@ -5,6 +5,7 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 # Map to LVT alone. Repair may later swap critical cells to SLVT.
 lappend lib_dont_use_args -dont_use *_ASAP7_75t_SL
 lappend abc_args -dont_use *_ASAP7_75t_SL
+
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 design -save elaborated
@@ -43,9 +44,13 @@ puts $report [format "%-20s %9s %9d" "total (hierarchical)" "" $total]
 close $report
 puts "synth: unit count written to synth_units.txt, $total cells before flattening"
 
-# Synthesize the design flat
+# Name each register after its own module's signal before flattening.
+# Named later, a register takes whichever alias of its output survives,
+# often a wire of the parent (a lane's sum became push_flit).
 design -load elaborated
 puts "synth: flat synthesis"
+yosys proc
+yosys rename -wire t:\$*dff*
 synth -top $::env(DESIGN_NAME) -flatten -run :fine \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v {*}$::env(SYNTH_ARGS)
 synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)
@@ -53,7 +58,7 @@ chformal -remove
 delete t:\$print
 opt -purge
 
-# Keep register names for equivalence and scan
+# Name the single-bit flops from the split nets
 splitnets
 yosys rename -wire t:*DFF*
 
