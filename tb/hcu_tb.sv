@@ -84,6 +84,14 @@ module hcu_tb;
     int last_charge_pulse;
     int bubbles;
 
+    // round-robin order of the charge queues
+    bit order_on;
+    logic [3:0] order_members;
+    int order_member_count;
+    int order_waits [4];
+    int order_checked;
+    int order_longest;
+
     // plan of one block: contributor ports and the VC of each contribution
     int plan_port [32];
     bit plan_vc [32][4];
@@ -138,6 +146,12 @@ module hcu_tb;
       potential_pulses = 0;
       last_charge_pulse = 0;
       bubbles = 0;
+      order_on = 0;
+      order_members = 4'b0000;
+      order_member_count = 0;
+      order_checked = 0;
+      order_longest = 0;
+      for (int queue = 0; queue < 4; queue++) order_waits[queue] = 0;
       potential_serial = 0;
       set_receivers(2, 2);
     endfunction
@@ -237,6 +251,7 @@ module hcu_tb;
       end
       charge_pulses++;
       last_charge_pulse = cycle - 1;
+      order_take(port * 2 + vc);
       result = model.take_charge(port * 2 + vc, flit, cycle);
       drops[result]++;
       if (result == TAKE_OVER_QUOTA) begin
@@ -416,6 +431,44 @@ module hcu_tb;
         pulse_line[out][i][1] = pulse_line[out][i][0];
         pulse_line[out][i][0] = pulses[i];
       end
+    endfunction
+
+    // round-robin check
+
+    function void order_start(input logic [3:0] members);
+      order_on = 1;
+      order_members = members;
+      order_member_count = $countones(members);
+      order_checked = 0;
+      order_longest = 0;
+      for (int queue = 0; queue < 4; queue++) order_waits[queue] = 0;
+    endfunction
+
+    function int backlog(input int queue);
+      return inflight_tail[queue / 2][queue % 2] - inflight_head[queue / 2][queue % 2];
+    endfunction
+
+    // A queue with three flits sent and not yet credited has a head waiting
+    // in the unit even right after a take, so it counts as ready. With N
+    // member queues saturated, a ready queue must be taken before N others
+    // have been.
+    function void order_take(input int queue);
+      if (!order_on || !order_members[queue]) return;
+      for (int other = 0; other < 4; other++) begin
+        if (other == queue || !order_members[other]) continue;
+        if (backlog(other) < 3) begin
+          order_waits[other] = 0;
+          continue;
+        end
+        order_waits[other]++;
+        if (order_waits[other] > order_longest) order_longest = order_waits[other];
+        if (order_waits[other] == order_member_count) begin
+          fail($sformatf("%s VC %0d ready through %0d takes of other queues, round-robin allows %0d",
+                         rx_name(other / 2), other % 2, order_waits[other], order_member_count - 1));
+        end
+      end
+      order_waits[queue] = 0;
+      order_checked++;
     endfunction
 
     // A charge flit was waiting through the last PASSES cycles and none was taken.
@@ -1207,6 +1260,40 @@ module hcu_tb;
     end
   endtask
 
+  // Saturate the member queues with blocks of two contributions, back to
+  // back per slot, and check the take order through the credit pulses.
+  // Shared blocks take one contribution from link VC 0 and one from node VC 0
+  // for every slot, so both reach the same slot together.
+  task automatic arbitration_phase(input string label, input logic [3:0] members, input bit shared_blocks);
+    logic [TAG_W-1:0] tag;
+    bench.note(label);
+    bench.order_start(members);
+
+    // queue the blocks
+    for (int block = 0; block < 40; block++) begin
+      if (shared_blocks) begin
+        pick_tag(9'(bench.rand_range(0, 511)), 256, tag);
+        bench.plan_port[0] = RX_LINK;
+        bench.plan_port[1] = RX_NODE;
+        for (int slot = 0; slot < 4; slot++) begin
+          bench.plan_vc[0][slot] = 0;
+          bench.plan_vc[1][slot] = 0;
+        end
+        bench.queue_block(tag, 2, bench.rand_range(1, 31), 1);
+      end else if (block < 16) begin
+        for (int queue = 0; queue < 4; queue++) begin
+          if (members[queue]) queue_block_on(2, queue / 2, queue % 2, 9'(bench.rand_range(0, 511)), 1);
+        end
+      end
+    end
+
+    // run until every flit is back
+    drain(4000);
+    bench.order_on = 0;
+    bench.note($sformatf("%0d takes checked, longest wait %0d takes", bench.order_checked, bench.order_longest));
+    if (bench.order_checked < 200) bench.fail($sformatf("only %0d takes checked for round-robin order", bench.order_checked));
+  endtask
+
   // tests
 
   task automatic test_workload();
@@ -1287,6 +1374,11 @@ module hcu_tb;
     run_window(40, 400, 0, pulses, bubbles);
     repl_rate = pulses * 1000 / 400;
     drain(3000);
+
+    // round-robin order of the charge queues
+    arbitration_phase("link_rx VC 0 and node_rx VC 0 contribute to the same slots", 4'b0101, 1);
+    arbitration_phase("all four charge queues, blocks of their own", 4'b1111, 0);
+    arbitration_phase("three charge queues, link_rx VC 0 idle", 4'b1110, 0);
 
     $display("FIGURE accum_flits_per_kcycle %0d", accum_pulses * 1000 / accum_cycles);
     $display("FIGURE accum_bubbles %0d", accum_bubbles);
@@ -1486,6 +1578,91 @@ module hcu_tb;
       end
     end
     drain(3000);
+
+    // Every queue takes each place in the fill order once, so each one
+    // opens entries while most of the table is held by others.
+    reg_write_value(ADDR_TAG_BASE, 32'h03b);
+    for (int rotation = 0; rotation < 4; rotation++) quota_rotation(rotation);
+  endtask
+
+  // Owner 0x03b is local, 0x03c is not.
+  function automatic logic [TAG_W-1:0] rotation_tag(input int rotation, input int place, input int index);
+    return {(index % 2 == 0) ? 9'h03b : 9'h03c, 8'(rotation * 40 + place * 10 + index)};
+  endfunction
+
+  // Queue the two contributions per slot that complete a block of count 3.
+  // The first carries a wrong count, which the entry must not adopt.
+  task automatic push_completers(input int port, input bit vc, input logic [TAG_W-1:0] tag, input int wrong);
+    for (int slot = 0; slot < 4; slot++) begin
+      bench.push_flit(port, bench.charge_flit(tag, slot, vc, wrong, bench.rand_range(0, 31)));
+      bench.push_flit(port, bench.charge_flit(tag, slot, vc, 3, bench.rand_range(0, 31)));
+    end
+  endtask
+
+  // The queues fill the table in turn, starting with queue rotation, each
+  // with blocks of count 3. The first three also send a ninth block that
+  // must wait at their quota, followed by the completers of the next queue's
+  // blocks. The last queue completes the first queue's blocks, which lets
+  // the chain run, and then the three ninth blocks.
+  task automatic quota_rotation(input int rotation);
+    int queue;
+    int port;
+    bit vc;
+    int taken_before;
+    int taken_now [4];
+    logic [TAG_W-1:0] tag;
+    bench.note($sformatf("queues fill the table in turn from queue %0d", rotation));
+
+    for (int place = 0; place < 4; place++) begin
+      queue = (rotation + place) % 4;
+      port = queue / 2;
+      vc = queue % 2;
+      taken_before = bench.takes[port][vc];
+
+      // open eight blocks, and a ninth that waits
+      for (int index = 0; index < (place < 3 ? 9 : 8); index++) begin
+        tag = rotation_tag(rotation, place, index);
+        for (int slot = 0; slot < 4; slot++) bench.push_flit(port, bench.charge_flit(tag, slot, vc, 3, 1));
+        bench.tag_outstanding[tag] += 4;
+      end
+      if (place < 3) begin
+        for (int index = 0; index < 8; index++) begin
+          push_completers(port, vc, rotation_tag(rotation, place + 1, index), (index % 2 == 0) ? 2 : 4);
+        end
+      end
+
+      // exactly the quota is taken, the rest waits with its credits withheld
+      wait_takes(port, vc, taken_before + 4 * QUOTA);
+      wait_cycles(40);
+      if (bench.takes[port][vc] != taken_before + 4 * QUOTA) begin
+        bench.fail($sformatf("%s VC %0d took %0d flits, its quota allows %0d", bench.rx_name(port), vc,
+                             bench.takes[port][vc] - taken_before, 4 * QUOTA));
+      end
+      if (place < 3 && bench.credits[port][vc] != 0) begin
+        bench.fail($sformatf("%s VC %0d holds %0d credits behind a head at its quota", bench.rx_name(port), vc,
+                             bench.credits[port][vc]));
+      end
+      if (bench.model.open_entries() != QUOTA * (place + 1)) begin
+        bench.fail($sformatf("model holds %0d open entries, expected %0d", bench.model.open_entries(),
+                             QUOTA * (place + 1)));
+      end
+      reg_read_check(ADDR_STATUS);
+    end
+
+    // nothing moves while the table is full
+    for (int other = 0; other < 4; other++) taken_now[other] = bench.takes[other / 2][other % 2];
+    wait_cycles(40);
+    for (int other = 0; other < 4; other++) begin
+      if (bench.takes[other / 2][other % 2] != taken_now[other]) bench.fail("a queue was taken from while the table was full");
+    end
+
+    // the last queue starts the chain
+    for (int index = 0; index < 8; index++) begin
+      push_completers(port, vc, rotation_tag(rotation, 0, index), (index % 2 == 0) ? 4 : 2);
+    end
+    for (int place = 0; place < 3; place++) push_completers(port, vc, rotation_tag(rotation, place, 8), 2 + 2 * (place % 2));
+    drain(4000);
+    reg_read_check(ADDR_STATUS);
   endtask
 
   // Owner 0x037 is local after the refill starts, 0x038 is not.
@@ -1632,6 +1809,41 @@ module hcu_tb;
     bench.set_receivers(2, 2);
     drain(500);
 
+    // Hold wrong-class flits at both rtr_rx heads with the potential enable
+    // clear, then set it so that they meet. A single drop on one VC goes
+    // first and later trials stack a second pair, so each VC wins a meeting.
+    bench.note("wrong class at both rtr_rx heads as the potential enable is set");
+    for (int trial = 0; trial < 4; trial++) begin
+      int taken [2];
+      int waited;
+      send_wait(RX_RTR, bench.charge_flit(tag, trial, trial % 2, 1, 0));
+      reg_write_value(ADDR_CTRL, 32'h1);
+      taken[0] = bench.takes[RX_RTR][0];
+      taken[1] = bench.takes[RX_RTR][1];
+      for (int depth = 0; depth <= trial / 2; depth++) begin
+        bench.push_flit(RX_RTR, bench.charge_flit(tag, depth, 0, 1, 0));
+        bench.push_flit(RX_RTR, bench.charge_flit(tag, depth + 1, 1, 2, 0));
+      end
+      wait_cycles(30);
+      if (bench.takes[RX_RTR][0] != taken[0] || bench.takes[RX_RTR][1] != taken[1]) begin
+        bench.fail("wrong-class flit dropped on rtr_rx while the potential enable was clear");
+      end
+      reg_write_value(ADDR_CTRL, 32'h3);
+
+      // every dropped flit returns its credit and is counted once
+      waited = 0;
+      while (!bench.vc_empty(RX_RTR, 0) || !bench.vc_empty(RX_RTR, 1)) begin
+        @(negedge clk);
+        waited++;
+        if (waited > 200) begin
+          bench.fail($sformatf("rtr_rx credits of dropped flits missing in trial %0d", trial));
+          break;
+        end
+      end
+      wait_cycles(4);
+      reg_read_check(ADDR_ERR_CLASS);
+    end
+
     // expected count differs from the entry
     bench.note("expected count mismatch");
     tag = {9'h052, 8'h03};
@@ -1671,7 +1883,7 @@ module hcu_tb;
     bench.note($sformatf("error counts in the model: zero %0d, class %0d, mismatch %0d, extra %0d",
                          bench.model.err_count[ERR_ZERO], bench.model.err_count[ERR_CLASS],
                          bench.model.err_count[ERR_MISMATCH], bench.model.err_count[ERR_EXTRA]));
-    if (bench.model.err_count[ERR_ZERO] != 2 || bench.model.err_count[ERR_CLASS] != 12
+    if (bench.model.err_count[ERR_ZERO] != 2 || bench.model.err_count[ERR_CLASS] != 28
         || bench.model.err_count[ERR_MISMATCH] != 2 || bench.model.err_count[ERR_EXTRA] != 2) begin
       bench.fail("bench error cases did not add up");
     end

@@ -1,0 +1,54 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Figures are
+at SS with 5% derates and 27 ps setup uncertainty, functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Record
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Core area (um2)
+   * - S1, S2
+     - First synthesis and the choice of LANES
+     - synthesis
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - none yet
+   * - P1
+     - Trial placement at SS
+     - detailed placement
+     - -218.4
+     - -1,105.8
+     - not run
+     - not run
+     - not run
+     - 33,674
+   * - P2
+     - Trial placement at SS
+     - detailed placement
+     - -167.5
+     - -936.0
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - P3
+     - Trial placement at SS
+     - detailed placement
+     - -244.3
+     - -487.8
+     - not run
+     - not run
+     - not run
+     - 32,966
