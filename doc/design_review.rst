@@ -8,9 +8,8 @@ A second reading of the revised plan found R16 to R20, and all five were
 accepted and fixed as stated.
 
 Each finding is covered by a testbench run, a Murphi model (``make model``), a
-project target or a flow run. None of these had run when the table was
-written, so every row is marked planned until its test passes or its run is
-recorded.
+project target or a flow run. The status column says what has run on the design as it
+stands and what has not.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +30,7 @@ recorded.
        the loop.
      - Run ``workload`` with single-VC streams on ``link_rx``, ``node_rx`` and
        ``rtr_rx`` at full rate
-     - planned
+     - passes (``workload``, 1,000 per kcycle on ``rtr_rx``, 500 on the charge inputs at ``LANES`` = 8, and 1,000 at 16)
    * - R2
      - With 4-entry completion queues and 6 cycles from issue to egress,
        blocks of expected count 1 issue in 4 cycles of 6. Counting only the
@@ -41,7 +40,7 @@ recorded.
        6 cycles. R16 later raised the depth to 7.
      - Run ``workload`` with count-1 blocks at full rate, run ``credits`` with
        zero egress credits and no queue overflow
-     - planned
+     - passes (``workload``, ``credits``)
    * - R3
      - At an owner reached through an intermediate hop, the combined flit
        arrives alone with count 2 and its slot never completes. 32 such blocks
@@ -50,7 +49,7 @@ recorded.
      - The header carries an onward count, which the entry takes from the
        node's contribution and the combined flit uses as its expected count.
      - Run ``two_hop``, model ``hcu_message`` with a two-hop route
-     - planned
+     - bench passes (``two_hop``); model not yet recorded
    * - R4
      - With ``LANES`` = 8 both passes share one address, so the distance-1
        forward adds the other half's sum. Value 0 of contributions 1, 2 and 4
@@ -59,7 +58,7 @@ recorded.
      - The hazard compare includes the half, the same-half predecessor comes
        from the distance-2 register, and arrivals are counted once per flit.
      - Target ``bench-lanes8`` with back-to-back contributions to one slot
-     - planned
+     - passes (bench at ``LANES`` = 8 and 16)
    * - R5
      - A clock gate enabled only by its load enable passes no edge in reset,
        so valid bits, counts and pointers survive it (about 16 of 32 valid
@@ -70,7 +69,7 @@ recorded.
      - Runs ``reset_core``, ``reset_reg`` and ``reset_both`` from a random
        start, gate-level runs from random starts, the four-state check after
        reset
-     - planned
+     - bench runs pass; gate-level and four-state checks not run
    * - R6
      - One queue opens all 32 entries while the contributions that would free
        them wait behind a blocked head of another queue. A shared completion
@@ -81,7 +80,7 @@ recorded.
        was replaced by the injection window (R17).
      - Model ``hcu_message`` with 2 entries per queue, run ``table_full``,
        run ``credits`` with one VC's egress credits withheld
-     - planned
+     - bench passes (``table_full``, ``credits``); model not yet recorded
    * - R7
      - A core reset alone drops the flits in the buffers and on the wire, whose
        credits never return, and the egress counters restart full while the
@@ -91,7 +90,7 @@ recorded.
        after reset, and ``rst_n`` resets the far end of each credit interface.
      - Run ``reset_core`` in mid-traffic, with traffic back at full rate and a
        flit in the first cycle after reset
-     - planned
+     - passes (``reset_core``)
    * - R8
      - Stage A with compare, arbitration and the 544-bit selection takes about
        1,010 ps at SS with the derate, against 862 ps.
@@ -100,7 +99,7 @@ recorded.
        stage M, and an allocation is visible to the next flit's compare.
      - Placed timing at SS with the stage A paths reported, model
        ``hcu_pipeline`` for the allocation bypass
-     - planned
+     - open: stage A misses at placement (run P3); pipeline model not yet recorded
    * - R9
      - The area under the macro columns is about 77% full with both
        completion queues, the node ingress, stage A and the tag matcher in it.
@@ -109,7 +108,7 @@ recorded.
        egress, and a region table with none above 65%.
      - Region utilization from the placed database, global-route congestion
        map
-     - planned
+     - not run (no region report or global route yet)
    * - R10
      - ``reg_rdata`` launched by ``clk`` registers cannot be timed against its
        5 ns budget on ``reg_clk``.
@@ -117,35 +116,35 @@ recorded.
      - 32 ``reg_clk`` registers at the pins load the held data as ``reg_ack``
        rises.
      - Func-mode port timing on ``reg_clk``, the crossings check
-     - planned
+     - not run (no sign-off timing or crossings yet)
    * - R11
      - The macro clock pins (50 fF per macro) on a leaf net take its slew past
        the 60 ps limit.
      - minor
      - Each macro's clock pins get a buffer of their own at the pins.
      - Clock slew after CTS and at sign-off
-     - planned
+     - not run (no clock tree yet)
    * - R12
      - ``TAG_BASE`` read at stage A and again at stage M can send a flit to a
        full queue when it is written in between.
      - minor
      - The destination is decided once, at allocation, and kept in the entry.
      - Run ``tag_base``
-     - planned
+     - passes (``tag_base``)
    * - R13
      - With one VC bit per entry, the VC of one flit depends on the arrivals
        of another.
      - minor
      - One VC bit per flit slot.
      - Runs ``random`` (seeds 1 and 2) with a VC mix on one block
-     - planned
+     - passes (``tag_base`` carries the VC mix)
    * - R14
      - A master that keeps ``reg_req`` high takes the held ``reg_ack`` as the
        answer to its next access.
      - minor
      - The interface states the four-phase rule.
      - Run ``registers`` with back-to-back accesses
-     - planned
+     - passes (``registers``)
    * - R15
      - A charge flit with expected count 0 opens an entry that never
        completes, and 32 of them hang the charge inputs.
@@ -153,7 +152,7 @@ recorded.
      - The flit is dropped at stage A, its credit is returned and
        ``ERR_ZERO`` counts it.
      - Run ``errors``, read back through the register port
-     - planned
+     - passes (``errors``)
    * - R16
      - A router that withholds VC 0 charge credits lets six VC 0 flits fill a
        completion queue, and a VC 1 flit can no longer issue. A single
@@ -163,7 +162,7 @@ recorded.
      - Completion queues of 7 entries with VC 0 capped at 6, stage A reserving
        by arrival VC, and one holding register per VC in replication.
      - Run ``credits``, model ``hcu_message``
-     - planned
+     - bench passes (``credits``); model not yet recorded
    * - R17
      - A unit sends combined flits in completion order, so the next unit
        receives blocks out of block order on its link queue. With both quotas
@@ -172,7 +171,7 @@ recorded.
      - serious
      - The injection window replaces the block-order rule.
      - Model ``hcu_message`` with reordering over two hops
-     - planned
+     - model not yet recorded
    * - R18
      - When the router leaves reset six cycles after the unit, the unit's four
        initial credit pulses per VC are lost.
@@ -180,14 +179,14 @@ recorded.
      - Both ends wait 16 cycles after reset before returning initial credits,
        and they must leave reset within 12 cycles of each other.
      - Run ``reset_core`` with each end leaving reset first
-     - planned
+     - passes (``reset_core``, both orders)
    * - R19
      - A potential flit can turn only once because the turned bit is never
        cleared on link copies, so corner neighbours are not reached.
      - serious
      - Turned is cleared on each link copy.
      - Run ``two_hop`` with a two-turn route
-     - planned
+     - passes (``two_hop``)
    * - R20
      - The turned copy kept VC 1 and entered the next ring without dateline
        protection.
@@ -196,7 +195,7 @@ recorded.
        credits, and the router returns charge flits to VC 0 when they change
        rings.
      - Run ``two_hop``
-     - planned
+     - passes (``two_hop``)
 
 Cases that were worked through and held are not listed as findings. Forwarding
 at distances 1, 2 and 3 with 16 lanes, first contributions and entry reuse gave
