@@ -53,9 +53,7 @@ check-floorplan-global: place-global
 	  HCU_CHECK_CONFIG=flow/config.mk openroad -no_init -threads 4 -exit tests/check_floorplan.tcl
 
 ci-flow: place-global
-	$(MAKE) --no-print-directory early-global
-	$(MAKE) --no-print-directory check-floorplan-global
-	$(MAKE) --no-print-directory check-floorplan-case
+	$(MAKE) --no-print-directory -j 3 --output-sync=target early-global check-floorplan-global check-floorplan-case
 
 # Run the function groups beside the flow, then report both
 test:

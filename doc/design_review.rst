@@ -49,7 +49,7 @@ stands and what has not.
      - The header carries an onward count, which the entry takes from the
        node's contribution and the combined flit uses as its expected count.
      - Run ``two_hop``, model ``hcu_message`` with a two-hop route
-     - bench passes (``two_hop``); model not yet recorded
+     - passes (``two_hop``, model ``hcu_message``)
    * - R4
      - With ``LANES`` = 8 both passes share one address, so the distance-1
        forward adds the other half's sum. Value 0 of contributions 1, 2 and 4
@@ -80,7 +80,7 @@ stands and what has not.
        was replaced by the injection window (R17).
      - Model ``hcu_message`` with 2 entries per queue, run ``table_full``,
        run ``credits`` with one VC's egress credits withheld
-     - bench passes (``table_full``, ``credits``); model not yet recorded
+     - passes (``table_full``, ``credits``, model ``hcu_message``)
    * - R7
      - A core reset alone drops the flits in the buffers and on the wire, whose
        credits never return, and the egress counters restart full while the
@@ -99,7 +99,7 @@ stands and what has not.
        stage M, and an allocation is visible to the next flit's compare.
      - Placed timing at SS with the stage A paths reported, model
        ``hcu_pipeline`` for the allocation bypass
-     - open: stage A misses at placement (run P3); pipeline model not yet recorded
+     - open: stage A misses at placement (run P3); model ``hcu_pipeline`` passes
    * - R9
      - The area under the macro columns is about 77% full with both
        completion queues, the node ingress, stage A and the tag matcher in it.
@@ -162,7 +162,7 @@ stands and what has not.
      - Completion queues of 7 entries with VC 0 capped at 6, stage A reserving
        by arrival VC, and one holding register per VC in replication.
      - Run ``credits``, model ``hcu_message``
-     - bench passes (``credits``); model not yet recorded
+     - passes (``credits``, model ``hcu_message``)
    * - R17
      - A unit sends combined flits in completion order, so the next unit
        receives blocks out of block order on its link queue. With both quotas
@@ -171,7 +171,7 @@ stands and what has not.
      - serious
      - The injection window replaces the block-order rule.
      - Model ``hcu_message`` with reordering over two hops
-     - model not yet recorded
+     - model ``hcu_message`` passes with the window rule of the plan; the release signal to the nodes is open
    * - R18
      - When the router leaves reset six cycles after the unit, the unit's four
        initial credit pulses per VC are lost.

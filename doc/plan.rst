@@ -303,20 +303,38 @@ opened at most 7 entries, so it is below its quota and finds a free entry.
 Stage A then waits only for completion-queue room, which the egress frees as
 credits return, and VC 1 credits return by the argument above.
 
-Nodes keep to the window by limiting the number of blocks they have open. The
-exact rule that a node applies is being derived with the message model
-(``hcu_message``) and is not stated here yet. Until it is, the window above is
-the requirement that the node rule must meet.
+Nodes keep to the window with this rule, which the message model
+(``hcu_message``) shows sufficient over two units:
 
-The first plan asked each sender to send its contributions in block order.
-That rule fails over two units (R17). A unit sends combined flits in the order
-in which blocks complete, and a later block can complete first when its
-contributions arrive first. The next unit then sees blocks out of order on its
-link queue, while its node still sends in order. The link queue can fill its
-quota with later blocks whose node contributions sit behind a node head that
-needs a new entry, while the node queue's quota is full of earlier blocks whose
-link contributions sit behind the link head. The window counts blocks instead
-of ordering them, so it does not depend on the order in which blocks arrive.
+1. Each node sends its blocks of one VC in the common block order, and sends
+   every flit of a block before the next block on that VC. Blocks on
+   different VCs are not ordered against each other.
+2. Each node keeps a count of open blocks per VC for the unit it sends into
+   and for the unit that the combined flit reaches next. A block joins both
+   counts at its first flit and leaves them when its entry is freed at the
+   next unit. For a block that the node owns, only the count of its own unit
+   applies, and the block leaves it when its entry is freed there.
+3. A node sends the first flit of a new block only while every count that the
+   block joins is below the quota of 8.
+
+The rule needs every intermediate hop to contribute to each block that passes
+through it, as dimension-ordered halo routes do. It also needs a signal to
+the node when an entry is freed at its own unit and at the next one, which
+the unit does not provide yet. That signal is open, and the chip must provide
+it until the unit does.
+
+The first plan asked each sender only to send its contributions in block
+order. That rule fails over two units (R17). A unit sends combined flits in
+the order in which blocks complete, and a later block can complete first when
+its contributions arrive first. The next unit then sees blocks out of order on
+its link queue, while its node still sends in order. The link queue can fill
+its quota with later blocks whose node contributions sit behind a node head
+that needs a new entry, while the node queue's quota is full of earlier blocks
+whose link contributions sit behind the link head. The window alone is not
+enough either: in the model, two nodes that open blocks in different orders
+deadlock against each other while no head waits for its quota. The counts and
+the common order are both needed. The models, what they leave out and their
+counterexamples are described in the HCU protocol models page.
 
 Clocks and modes
 ----------------

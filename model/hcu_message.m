@@ -6,6 +6,8 @@ const
   ENTRIES: 8;
   FLITS: 2;
   FIFO_DEPTH: 1;
+
+  -- same shape as the 7-entry queue with its VC 0 cap of 6
   COMPLETION_DEPTH: 3;
   COMPLETION_VC_CAP: 2;
 
@@ -37,12 +39,15 @@ const
   WINDOW_NEXT_UNIT: 2;
   WINDOW: WINDOW_NEXT_UNIT;
   COMMON_ORDER: true;
+  PER_VC: true;
+  QUOTA_CHECK: true;
 
   -- completion room rule
   VC_CAP: true;
 
-  -- workload: the quota case (Z, N, X, M1 to M3) or the VC case (Z, N, V
-  -- without contributions from node 2)
+  -- The quota case sends Z, N, X and M1 to M3 on VC 0. The VC case sends
+  -- Z and N on VC 0 and V on VC 1, without contributions from node 2, and
+  -- adds a start state in which the router holds back VC 0 credits.
   VC_CASE: false;
 
 type
@@ -51,7 +56,6 @@ type
   block_t: 0..BLOCKS-1;
   flit_index_t: 0..FLITS-1;
   vc_t: 0..1;
-  port_t: 0..1;
   queue_t: 0..QUEUES-1;
   dest_t: 0..1;
   entry_index_t: 0..ENTRIES-1;
@@ -271,7 +275,7 @@ var count: 0..BLOCKS;
 begin
   count := 0;
   for b: block_t do
-    if contributes(s, b) & block_vc(b) = v & sent[s][b] > 0 & !released(s, b) then
+    if contributes(s, b) & (block_vc(b) = v | !PER_VC) & sent[s][b] > 0 & !released(s, b) then
       count := count + 1;
     endif;
   endfor;
@@ -297,8 +301,8 @@ end;
 function order_kept(s: source_t; b: block_t): boolean;
 begin
   return forall older: block_t do
-    rank(s, older) >= rank(s, b) | !contributes(s, older) | block_vc(older) != block_vc(b)
-    | sent[s][older] = FLITS
+    rank(s, older) >= rank(s, b) | !contributes(s, older)
+    | (PER_VC & block_vc(older) != block_vc(b)) | sent[s][older] = FLITS
   endforall;
 end;
 
@@ -785,7 +789,7 @@ invariant "freed blocks stay closed"
   endforall;
 
 invariant "quota never holds a head"
-  WINDOW != WINDOW_NEXT_UNIT | !COMMON_ORDER
+  !QUOTA_CHECK
   | forall u: unit_t do forall q: queue_t do !head_held_by_quota(u, q) endforall endforall;
 
 invariant "nothing left behind"

@@ -35,6 +35,16 @@ modes = ["func", "shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 
+# Functional ports in shift mode, the project's own budget: the tester
+# drives and samples them at half of the 10 ns shift period, like the scan
+# ports.
+
+[[timing.port]]
+name = ["link_*", "rtr_*", "node_*", "reg_*"]
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
 # Register-port handshake
 
 [[crossing]]
