@@ -5,6 +5,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 SIGNOFF_CONFIG := signoff/hcu.toml
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 BUILD := build
 
 help:
