@@ -93,7 +93,7 @@ var
   block: array [tag_t] of block_t;
   observed_sum: array [half_t] of value_t;
 
--- helpers
+-- common functions
 
 function same_word(a: stage_t; b: stage_t): boolean;
 begin
