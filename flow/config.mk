@@ -56,6 +56,8 @@ export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HCU_ROOT)/flow/scripts/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(HCU_ROOT)/flow/scripts/place_checks.tcl
+# Placement ends with a setup repair, which the stock flow leaves to CTS.
+export POST_DETAIL_PLACE_TCL = $(HCU_ROOT)/flow/scripts/place_repair.tcl
 export HCU_SDC_DIR = $(HCU_ROOT)/flow/sdc
 
 # routing layers: signals on M1 to M7, supply straps on M8 and M9

@@ -22,7 +22,7 @@ FLOW_SYNTH_INPUTS = $(sort $(wildcard rtl/hcu*.sv)) $(sort flow/config.mk $(FLOW
 FLOW_FLOORPLAN_INPUTS = flow/scripts/floorplan.tcl flow/scripts/scan_replace.tcl \
   flow/scripts/macro_place.tcl flow/scripts/pdn.tcl
 FLOW_PLACE_INPUTS = flow/scripts/io_place.tcl flow/scripts/scan_stitch.tcl \
-  flow/scripts/place_checks.tcl flow/sdc/shift.sdc
+  flow/scripts/place_checks.tcl flow/scripts/place_repair.tcl flow/sdc/shift.sdc
 
 # Key a stage on the contents of its inputs and on the key of the stage
 # before it, so that a touched file with the same contents reruns nothing.

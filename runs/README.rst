@@ -52,3 +52,12 @@ at SS with 5% derates and 27 ps setup uncertainty, functional mode.
      - not run
      - not run
      - 32,966
+   * - P4
+     - Placement with setup repair
+     - detailed placement, setup repair
+     - -38.7
+     - -0.207
+     - -11.6 before the tree
+     - none at global route
+     - not run
+     - 33,062

@@ -23,22 +23,61 @@ proc register_pins {block pattern pin} {
   return $pins
 }
 
+# Find the flip-flops whose D input a net reaches through logic alone
+proc flops_fed_by {nets} {
+  set flops {}
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      if {[regexp {^(SDFH|DFFHQN)} [[$inst getMaster] getName]]} {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          lappend flops $inst
+        }
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $flops
+}
+
 # Look up a value that may not be in a dictionary yet
 proc value_or_zero {dictionary key} {
   return [expr {[dict exists $dictionary $key] ? [dict get $dictionary $key] : 0}]
 }
 
 # The forwarding loop runs from each lane's sum register through the
-# forwarding mux and the adder back into the same register. Stage A ends at
+# forwarding mux and the adder back into the same register. The sum
+# registers are the flops that the lanes' take_sum selects reach, which
+# keeps the search independent of how synthesis names them. Stage A ends at
 # the registered grant and entry in the tag matcher.
-set loop_pattern {^u_accum\.g_lane\\?\[\d+\\?\]\.u_lane\.sum\\?\[}
+set select_pattern {^u_accum\.g_lane\\?\[\d+\\?\]\.u_lane\.take_sum\$}
 set stage_a_pattern {^u_tag_match\.(m_\w+|turn|err_zero|err_class)(\\?\[|\$)}
-set loop_from [register_pins $block $loop_pattern CLK]
-set loop_to [concat [register_pins $block $loop_pattern D] [register_pins $block $loop_pattern SI]]
+set selects {}
+foreach inst [$block getInsts] {
+  if {[regexp $select_pattern [$inst getName]]} {
+    lappend selects [[$inst findITerm QN] getNet]
+  }
+}
+set loop_from {}
+set loop_to {}
+foreach inst [flops_fed_by $selects] {
+  lappend loop_from {*}[get_pins -quiet "[$inst getName]/CLK"]
+  lappend loop_to {*}[get_pins -quiet "[$inst getName]/D"]
+}
 set stage_a_to [concat [register_pins $block $stage_a_pattern D] [register_pins $block $stage_a_pattern SI]]
-puts "report_paths: [llength $loop_from] forwarding loop registers, [llength $stage_a_to] stage A endpoints"
-if {![llength $loop_from] || ![llength $stage_a_to]} {
-  utl::error FLW 951 "report_paths: no forwarding loop or stage A registers found by name"
+puts "report_paths: [llength $loop_to] forwarding loop registers, [llength $stage_a_to] stage A endpoints"
+if {![llength $loop_to] || ![llength $stage_a_to]} {
+  utl::error FLW 951 "report_paths: no forwarding loop or stage A registers found"
 }
 
 sta::redirect_file_begin $reports/3_paths.txt
@@ -55,6 +94,10 @@ report_checks -path_delay max -corner slow -from $loop_from -to $loop_to \
 report_checks -path_delay max -corner slow -from $loop_from -to $loop_to \
   -format full_clock_expanded -fields {fanout cap slew} -digits 1
 
+puts "\n== every path into the sum registers (SRAM read, forwards and operand)"
+report_checks -path_delay max -corner slow -to $loop_to \
+  -format full_clock_expanded -fields {fanout cap slew} -digits 1
+
 puts "\n== stage A (round-robin choice, tag compare, hit and allocate)"
 report_checks -path_delay max -corner slow -to $stage_a_to \
   -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
@@ -63,11 +106,18 @@ report_checks -path_delay max -corner slow -to $stage_a_to \
 
 puts "\n== 20 worst setup endpoints"
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
-  -format end -digits 1
+  -sort_by_slack -format end -digits 1
 puts "\n== worst setup path"
-report_checks -path_delay max -corner slow -format full_clock_expanded \
+report_checks -path_delay max -corner slow -sort_by_slack -format full_clock_expanded \
   -fields {fanout cap slew} -digits 1
 sta::redirect_file_end
+
+# Keep the slacks of the placement estimate, before global routing
+sta::redirect_string_begin
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+regexp {worst slack max (\S+)\s+tns max (\S+)\s+worst slack min (\S+)} [sta::redirect_string_end] -> wns tns hold
 
 # Count cells by threshold voltage; SLVT may hold at most 28% of them
 set flavours {}
@@ -170,11 +220,6 @@ close $svg
 
 # Summary
 set file [open $reports/3_summary.txt w]
-sta::redirect_string_begin
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-regexp {worst slack max (\S+)\s+tns max (\S+)\s+worst slack min (\S+)} [sta::redirect_string_end] -> wns tns hold
 puts $file "setup WNS at SS   $wns ps"
 puts $file "setup TNS at SS   $tns ps"
 puts $file "hold before CTS   $hold ps"

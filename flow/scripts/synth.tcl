@@ -54,13 +54,14 @@ yosys rename -wire t:\$*dff*
 synth -top $::env(DESIGN_NAME) -flatten -run :fine \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v {*}$::env(SYNTH_ARGS)
 synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)
+
+# Name the single-bit flops from the split nets while each module's own
+# wires still exist, because opt -purge keeps only one alias of a net
+splitnets
+yosys rename -wire t:*DFF*
 chformal -remove
 delete t:\$print
 opt -purge
-
-# Name the single-bit flops from the split nets
-splitnets
-yosys rename -wire t:*DFF*
 
 if {[env_var_exists_and_non_empty ADDER_MAP_FILE]} {
   extract_fa

@@ -13,7 +13,8 @@ set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 # test inputs
 # The flow leaves scan_en and test_mode free so that scan shift paths also
 # get hold repair. Sign-off always holds them.
-if {[info exists ::env(SIGNOFF_MODE)] || ![info exists ::env(HCU_TEST_FREE)]} {
+set test_held [expr {[info exists ::env(SIGNOFF_MODE)] || ![info exists ::env(HCU_TEST_FREE)]}]
+if {$test_held} {
   # Scan shift is off in functional mode, so the scan flops take D.
   set_case_analysis 0 [get_ports scan_en]
   # Functional mode uses the synchronized resets.
@@ -69,9 +70,12 @@ set_output_delay {*}$register -max 5000 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
 
 # test ports, half the period of the chain's clock
+# While the flow leaves scan_en and test_mode free, they are given no outside
+# delay, so that their 889 ps setup to every scan flop, which shift never
+# needs, does not absorb timing repair. Held, they keep the test budget.
 set core_test_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
   scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
-  scan_in[14] scan_in[15] scan_en test_mode}]
+  scan_in[14] scan_in[15]}]
 set core_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
   scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
   scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
@@ -79,6 +83,8 @@ set_input_delay {*}$core -max 444.5 $core_test_inputs
 set_input_delay {*}$core -min 0 $core_test_inputs
 set_output_delay {*}$core -max 444.5 $core_test_outputs
 set_output_delay {*}$core -min 0 $core_test_outputs
+set_input_delay {*}$core -max [expr {$test_held ? 444.5 : 0}] [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$register -max 5000 [get_ports {scan_in[16]}]
 set_input_delay {*}$register -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$register -max 5000 [get_ports {scan_out[16]}]
