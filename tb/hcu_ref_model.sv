@@ -21,6 +21,7 @@ package hcu_ref_model;
   localparam int QUOTA = 8;
   localparam int FIFO_DEPTH = 4;
   localparam int CREDIT_DELAY = 16;
+  localparam int COMPLETION_DEPTH = 7;
   localparam int COMPLETION_VC_CAP = 6;
 
   // outputs, in the order of the bench

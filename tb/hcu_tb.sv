@@ -1754,6 +1754,78 @@ module hcu_tb;
                          bench.model.pending_copies()));
     bench.set_receivers(2, 3);
     drain(4000);
+    completion_full_phase();
+  endtask
+
+  // Open twelve local blocks and then one router block on link VC 1, so that
+  // the router block is the thirteenth entry. Fill the router completion
+  // queue with count-1 blocks under withheld credits, then send the router
+  // block's completing contributions on link VC 1. Each one completes a slot,
+  // so none may be taken until the queue drains.
+  task automatic completion_full_phase();
+    logic [TAG_W-1:0] tag;
+    logic [TAG_W-1:0] deep_tag;
+    int port;
+    bit vc;
+    int waiting;
+    int taken_before;
+    bench.note("completing VC 1 contributions wait for a full rtr_tx completion queue");
+    deep_tag = {9'h041, 8'h80};
+
+    // open the twelve local blocks and the router block
+    for (int index = 0; index < 13; index++) begin
+      tag = (index < 12) ? {9'h000, 8'(8'h80 + index)} : deep_tag;
+      port = (index < 8) ? RX_NODE : RX_LINK;
+      vc = index >= 8;
+      for (int slot = 0; slot < 4; slot++) bench.push_flit(port, bench.charge_flit(tag, slot, vc, 2, 0));
+      bench.tag_outstanding[tag] += 4;
+      if (index == 11) begin
+        while (!bench.vc_empty(RX_NODE, 0) || !bench.vc_empty(RX_LINK, 1)) @(negedge clk);
+      end
+    end
+    while (!bench.vc_empty(RX_LINK, 1)) @(negedge clk);
+    if (bench.model.open_entries() != 13) begin
+      bench.fail($sformatf("model holds %0d open entries, expected 13", bench.model.open_entries()));
+    end
+
+    // fill the router completion queue
+    bench.withhold[OUT_RTR][0] = 1;
+    bench.withhold[OUT_RTR][1] = 1;
+    for (int index = 0; index < 4; index++) begin
+      queue_block_on(1, RX_LINK, 0, 9'h041, 0);
+      queue_block_on(1, RX_NODE, 1, 9'h041, 0);
+    end
+    wait_cycles(150);
+    waiting = bench.model.pending_on(OUT_RTR, 0) + bench.model.pending_on(OUT_RTR, 1);
+    bench.note($sformatf("%0d combined flits waiting toward rtr_tx", waiting));
+    if (waiting != COMPLETION_DEPTH) begin
+      bench.fail($sformatf("%0d combined flits wait toward rtr_tx, its completion queue holds %0d", waiting,
+                           COMPLETION_DEPTH));
+    end
+
+    // the completing contributions must wait
+    taken_before = bench.takes[RX_LINK][1];
+    for (int slot = 0; slot < 4; slot++) bench.push_flit(RX_LINK, bench.charge_flit(deep_tag, slot, 1, 2, 0));
+    wait_cycles(80);
+    if (bench.takes[RX_LINK][1] != taken_before) begin
+      bench.fail($sformatf("link_rx VC 1 took %0d completing flits toward a full completion queue",
+                           bench.takes[RX_LINK][1] - taken_before));
+    end
+    waiting = bench.model.pending_on(OUT_RTR, 0) + bench.model.pending_on(OUT_RTR, 1);
+    if (waiting > COMPLETION_DEPTH) begin
+      bench.fail($sformatf("%0d combined flits issued toward rtr_tx, its completion queue holds %0d", waiting,
+                           COMPLETION_DEPTH));
+    end
+
+    // release the queue and complete the local blocks
+    bench.set_receivers(2, 2);
+    for (int index = 0; index < 12; index++) begin
+      tag = {9'h000, 8'(8'h80 + index)};
+      port = (index < 8) ? RX_NODE : RX_LINK;
+      vc = index >= 8;
+      for (int slot = 0; slot < 4; slot++) bench.push_flit(port, bench.charge_flit(tag, slot, vc, 2, 0));
+    end
+    drain(4000);
   endtask
 
   task automatic test_errors();
