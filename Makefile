@@ -18,6 +18,15 @@ help:
 	@echo "make synth | floorplan | place   flow stages"
 	@echo "make early          early sign-off on the placed database"
 	@echo "make check-floorplan   floorplan and scan targets on the placed database"
+	@echo "make cts | grt | route | finish   flow stages to the GDS"
+	@echo "make signoff        flow to GDS, the sign-off command in full, the project's own scripts and the views"
+	@echo "make signoff-record   the sign-off command in full, with its figures written to runs/signoff.csv"
+	@echo "make views          hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC"
+	@echo "make views-case     the views check on a Liberty file with a missing port, which it must reject"
+	@echo "make four-state     four-state simulation in Icarus: no control output unknown after each reset"
+	@echo "make scan-shift     shift a pattern through every scan chain of the final netlist (SCAN_ODB=...)"
+	@echo "make four-state-case | scan-shift-case   each check on its bad input, which it must reject"
+	@echo "make bumps          bump feed points for the drop analysis from the floorplan database"
 
 # function checks
 
@@ -39,6 +48,9 @@ model:
 .PHONY: help bench mutants bench-lanes8 bench-lanes16 model
 
 -include flow/flow.mk
+include flow/views.mk
+include tests/test.mk
+-include tests/measure.mk
 
 # CI: flow through global placement
 
@@ -55,7 +67,8 @@ check-floorplan-global: place-global
 	  HCU_CHECK_CONFIG=flow/config.mk openroad -no_init -threads 4 -exit tests/check_floorplan.tcl
 
 ci-flow: place-global
-	$(MAKE) --no-print-directory -j 3 --output-sync=target early-global check-floorplan-global check-floorplan-case
+	$(MAKE) --no-print-directory -j 3 --output-sync=target early-global check-floorplan-global check-floorplan-case \
+	  four-state four-state-case views-case
 
 # Run the function groups beside the flow, then report both
 test:
@@ -74,3 +87,22 @@ test:
 	[ $$failed -eq 0 ]
 
 .PHONY: place-global early-global check-floorplan-global ci-flow test
+
+# Full sign-off: the flow to GDS, the sign-off command with every group, then
+# the project's own scripts and the hand-off views. Every part runs, and the
+# parts that failed are named at the end.
+SIGNOFF_SCRIPTS = four-state scan-shift measure views
+
+signoff: finish
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/full || failed="$$failed signoff"; \
+	for target in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every part passed"
+
+signoff-record: finish
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out $(BUILD)/signoff/full
+
+.PHONY: signoff signoff-record

@@ -746,12 +746,16 @@ are aligned to the macro columns, and via stacks from M9 reach the macros' M4
 supply pins.
 
 Static IR drop is analysed with the supply entering at bump points on the M9
-straps rather than over all straps. Each rail is fed on a 50 um grid of bumps,
-with the VSS bumps offset by 25 um in x from the VDD bumps, and each bump is one
-source point on the nearest M9 strap of its net. Each macro is counted at
-2.5 mW. The limit is 3% of the supply on each rail, measured from the bump
-points. The drop of the chip grid and package above the bumps comes on top and
-is budgeted at chip level.
+straps rather than over all straps. Each rail is fed from a 50 um grid of
+bumps centred on the die, with the VSS bumps 25 um east of the VDD bumps, so
+each row alternates VDD and VSS at 25 um. Each bump is a 16 um pad and feeds
+every M9 strap of its net under the pad, at the pad's centre and 6 um above
+and below it. On the current outline that gives 15 bumps and 75 feed points
+per rail. ``make bumps`` writes the points from the floorplan database into
+``signoff/hcu_bumps.toml``, which the sign-off configuration includes. Each
+macro is counted at 2.5 mW. The limit is 3% of the supply on each rail,
+measured from the bump points. The drop of the chip grid and package above
+the bumps comes on top and is budgeted at chip level.
 
 Timing budgets
 --------------

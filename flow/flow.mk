@@ -6,6 +6,7 @@ FLOW_RESULTS := $(FLOW_WORK)/results/asap7/hcu/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/hcu/base
 FLOW_KEYS := $(FLOW_WORK)/keys
 FLOW_CONFIG := flow/config.mk
+FLOW_BACKEND_CONFIG := flow/backend.mk
 
 # Yosys maps flops to DFFHQx4, which has no scan twin, and RVT is loaded
 # only for the clock gate cell that the RTL instantiates. The platform sets
@@ -16,6 +17,10 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_ROOT)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=8 \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
+# The stages from the clock tree on read backend.mk, which adds their
+# settings to config.mk without changing the earlier stages' keys.
+ORFS_BACKEND = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/$(FLOW_BACKEND_CONFIG)
+
 # stage inputs
 FLOW_SYNTH_INPUTS = $(sort $(wildcard rtl/hcu*.sv)) $(sort flow/config.mk $(FLOW_CONFIG)) \
   flow/scripts/synth.tcl flow/sdc/func.sdc
@@ -23,6 +28,8 @@ FLOW_FLOORPLAN_INPUTS = flow/scripts/floorplan.tcl flow/scripts/scan_replace.tcl
   flow/scripts/macro_place.tcl flow/scripts/pdn.tcl
 FLOW_PLACE_INPUTS = flow/scripts/io_place.tcl flow/scripts/scan_stitch.tcl \
   flow/scripts/place_checks.tcl flow/scripts/place_repair.tcl flow/sdc/shift.sdc
+FLOW_CTS_INPUTS = flow/backend.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_finish.tcl
+FLOW_FINISH_INPUTS = flow/scripts/final_prepare.tcl
 
 # Key a stage on the contents of its inputs and on the key of the stage
 # before it, so that a touched file with the same contents reruns nothing.
@@ -30,7 +37,7 @@ flow_key = cd $(FLOW_ROOT) && { cat $(FLOW_KEYS)/$(1).done 2>/dev/null; \
   echo "$(FLOW_DONT_USE)"; sha256sum $(2); } | sha256sum | cut -c1-16
 
 # Run ORFS targets for a stage unless its key and result are unchanged
-# (stage, previous stage, inputs, ORFS targets, result)
+# (stage, previous stage, inputs, ORFS targets, result, ORFS command)
 define flow_stage
 	@mkdir -p $(FLOW_KEYS)
 	@key=$$($(call flow_key,$(2),$(3))); \
@@ -40,12 +47,12 @@ define flow_stage
 	  echo "$(1): running (key $$key)"; \
 	  rm -f $(FLOW_KEYS)/$(1).done; \
 	  start=$$(date +%s); \
-	  $(ORFS) $(4) && echo $$key > $(FLOW_KEYS)/$(1).done && \
+	  $(if $(6),$(6),$(ORFS)) $(4) && echo $$key > $(FLOW_KEYS)/$(1).done && \
 	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
 	fi
 endef
 
-.PHONY: synth floorplan place reports early check-floorplan check-floorplan-case
+.PHONY: synth floorplan place cts grt route finish reports early check-floorplan check-floorplan-case
 
 synth:
 	$(call flow_stage,synth,,$(FLOW_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb)
@@ -55,6 +62,18 @@ floorplan: synth
 
 place: floorplan
 	$(call flow_stage,place,floorplan,$(FLOW_PLACE_INPUTS),do-place,3_place.odb)
+
+cts: place
+	$(call flow_stage,cts,place,$(FLOW_CTS_INPUTS),do-cts,4_cts.odb,$(ORFS_BACKEND))
+
+grt: cts
+	$(call flow_stage,grt,cts,$(FLOW_BACKEND_CONFIG),do-5_1_grt,5_1_grt.odb,$(ORFS_BACKEND))
+
+route: grt
+	$(call flow_stage,route,grt,$(FLOW_BACKEND_CONFIG),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb,$(ORFS_BACKEND))
+
+finish: route
+	$(call flow_stage,finish,route,$(FLOW_FINISH_INPUTS),do-finish do-gds,6_final.gds,$(ORFS_BACKEND))
 
 # Placed timing at SS, congestion and a picture of the layout
 reports: place
@@ -93,3 +112,9 @@ check-floorplan-case:
 	  echo "check-floorplan-case: FAIL (exit $$status, faults not reported:$$missing)"; exit 1; \
 	fi; \
 	echo "check-floorplan-case: PASS, every planted fault was reported"
+
+# Bump feed points for the drop analysis, from the floorplan database
+.PHONY: bumps
+bumps: floorplan
+	cd $(FLOW_ROOT) && HCU_BUMP_ODB=$(FLOW_RESULTS)/2_floorplan.odb HCU_BUMP_TOML=signoff/hcu_bumps.toml \
+	  openroad -no_init -threads 1 -exit flow/scripts/bump_sources.tcl

@@ -1,6 +1,6 @@
 # HCU sign-off configuration
 
-include = "signoff/hcu.limits.toml"
+include = ["signoff/hcu.limits.toml", "signoff/hcu_bumps.toml"]
 design = "design.json"
 
 [files]

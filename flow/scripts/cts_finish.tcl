@@ -1,0 +1,223 @@
+# HCU clock tree completion
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set_wire_rc -clock -layers {M4 M5}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "cts_finish: after the tree, before the macros are hung on it"
+report_worst_slack -max -digits 1
+
+# Return the instance that drives a net, or NULL
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Return the signal input of a buffer or inverter
+proc cell_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Report whether a clock net reaches the clk port through buffers and
+# inverters alone, without a clock gate
+proc free_running {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [expr {[$bterm getName] eq "clk"}]
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[cell_input $driver] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+}
+
+# Latest arrival of the clock at a net's driver output, 0 at the port
+proc net_arrival {net} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    return 0.0
+  }
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_property [get_pins "[$driver getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+    }
+  }
+}
+
+# Mean latest arrival over a list of pins
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Sort the flip-flop clock pins of clk into gated and free-running
+set gated_pins {}
+set free_pins {}
+set free_nets {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} continue
+  set pin [get_pins "[$inst getName]/CLK"]
+  if {[free_running $net]} {
+    lappend free_pins $pin
+    dict set free_nets [$net getName] $net
+  } elseif {[get_property $pin arrival_max_rise] > 0} {
+    lappend gated_pins $pin
+  }
+}
+
+# Collect every net of the free-running path, from the leaves to the port
+foreach net [dict values $free_nets] {
+  while {![llength [$net getBTerms]]} {
+    set net [[cell_input [net_driver $net]] getNet]
+    dict set free_nets [$net getName] $net
+  }
+}
+set free_mean [mean_arrival $free_pins]
+set gated_mean [mean_arrival [concat $gated_pins]]
+set flop_mean [mean_arrival [concat $gated_pins $free_pins]]
+puts [format "cts_finish: clk latency at SS, %d gated flops %.1f ps, %d free-running flops %.1f ps, mean %.1f ps" \
+  [llength $gated_pins] $gated_mean [llength $free_pins] $free_mean $flop_mean]
+
+# Clock the register files 50 ps ahead of the flip-flops' mean. The read
+# path into the lane sums gains that time, and the write paths, which run
+# from registers straight to the macro pins, can spare it.
+set macro_lead 50.0
+set target [expr {$flop_mean - $macro_lead}]
+
+# Build the macro trunk: one buffer at the centre of the macros' clock pins,
+# and one buffer at each macro's pins (R11)
+set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set macro_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set macros {}
+foreach entry $::hcu_macro_clocks {
+  lassign $entry name pin net
+  dict lappend macros $name $pin
+}
+set sum_x 0
+set sum_y 0
+dict for {name pins} $macros {
+  set box [[[$block findInst $name] findITerm [lindex $pins 0]] getBBox]
+  incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set trunk [odb::dbInst_create $block $trunk_master macro_clock_trunk_buffer]
+set trunk_net [odb::dbNet_create $block macro_clock_trunk]
+$trunk_net setSigType CLOCK
+[$trunk findITerm Y] connect $trunk_net
+$trunk setLocation [expr {int($sum_x / [dict size $macros])}] [expr {int($sum_y / [dict size $macros])}]
+$trunk setPlacementStatus PLACED
+
+set index 0
+set macro_pins {}
+dict for {name pins} $macros {
+  set macro [$block findInst $name]
+  set box [[$macro findITerm [lindex $pins 0]] getBBox]
+  set buffer [odb::dbInst_create $block $macro_master "macro_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "macro_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $trunk_net
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    [$macro findITerm $pin] connect $net
+  }
+  $buffer setLocation [expr {[[$macro getBBox] xMin] - 2 * [$macro_master getWidth]}] \
+    [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  lappend macro_pins [get_pins "$name/[lindex $pins 0]"]
+  incr index
+}
+
+# Feed the trunk from the free-running net whose arrival, plus the trunk's
+# own delay, lands nearest the target. The trunk's delay is first taken as
+# 60 ps, then measured once and the choice made again.
+proc nearest_net {nets delay target} {
+  set best ""
+  foreach net $nets {
+    set miss [expr {abs([net_arrival $net] + $delay - $target)}]
+    if {$best eq "" || $miss < $best_miss} {
+      set best $net
+      set best_miss $miss
+    }
+  }
+  return $best
+}
+set candidates [dict values $free_nets]
+set source [nearest_net $candidates 60.0 $target]
+[$trunk findITerm A] connect $source
+global_connect
+detailed_placement
+estimate_parasitics -placement
+set trunk_delay [expr {[mean_arrival $macro_pins] - [net_arrival $source]}]
+set better [nearest_net $candidates $trunk_delay $target]
+if {$better ne $source} {
+  [$trunk findITerm A] disconnect
+  [$trunk findITerm A] connect $better
+  set source $better
+  estimate_parasitics -placement
+}
+puts [format "cts_finish: %d macros on %s through their trunk, %.1f ps at SS against a target of %.1f ps" \
+  [dict size $macros] [$source getName] [mean_arrival $macro_pins] $target]
+
+# Read the constraints again with the tree in place, so that the port
+# budgets follow the registers' mean clock arrival
+set ::clock_tree_built 1
+read_sdc $::env(HCU_SDC_DIR)/func.sdc
+set_propagated_clock [all_clocks]
+
+# With test_mode free, rst_n also reaches the clock gates and the core
+# flip-flops through the test bypass. Only shift uses that path, with the
+# pin held and a 10 ns bound, so the flow gives it the same bound here and
+# keeps the functional 889 ps to the synchronizer.
+if {[info exists ::env(HCU_TEST_FREE)]} {
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
+  set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins -hierarchical u_rst_sync.stage1*/D]
+}
+estimate_parasitics -placement
+
+# Report the tree before repair
+sta::redirect_file_begin $::env(REPORTS_DIR)/4_clock_tree.txt
+puts "Clock tree before repair"
+puts [format "clk latency at SS: gated flops %.1f ps, free-running flops %.1f ps, macros %.1f ps" \
+  $gated_mean $free_mean [mean_arrival $macro_pins]]
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+report_clock_latency -clocks clk -digits 1
+report_checks -path_delay max -from $macro_pins -format full_clock_expanded -digits 1
+report_checks -path_delay max -to $macro_pins -format full_clock_expanded -digits 1
+report_checks -path_delay min -to $macro_pins -format full_clock_expanded -digits 1
+sta::redirect_file_end
+puts "cts_finish: before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair setup and hold at both corners, then legalize
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+puts "cts_finish: after repair"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
