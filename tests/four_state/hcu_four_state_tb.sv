@@ -1,0 +1,286 @@
+// HCU four-state reset check
+
+`timescale 1ns/1ps
+
+module hcu_four_state_tb;
+
+  import hcu_pkg::*;
+
+  localparam real CLK_PERIOD_NS = 0.889;
+  localparam real REG_CLK_PERIOD_NS = 10.0;
+  localparam real REG_CLK_OFFSET_NS = 3.317;
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int REG_RESET_CYCLES = 4;
+  localparam int CORE_CHECK_CYCLES = 64;
+  localparam int REG_CHECK_CYCLES = 16;
+  localparam real WATCHDOG_NS = 5000.0;
+
+  // stimulus
+  logic               clk = 1'b0;
+  logic               rst_n = 1'b1;
+  logic               reg_clk = 1'b0;
+  logic               reg_rst_n = 1'b1;
+  logic               link_rx_valid = 1'b0;
+  logic [FLIT_W-1:0]  link_rx_flit = '0;
+  logic [1:0]         link_tx_credit = '0;
+  logic               rtr_rx_valid = 1'b0;
+  logic [FLIT_W-1:0]  rtr_rx_flit = '0;
+  logic [3:0]         rtr_tx_credit = '0;
+  logic               node_rx_valid = 1'b0;
+  logic [FLIT_W-1:0]  node_rx_flit = '0;
+  logic [3:0]         node_tx_credit = '0;
+  logic               reg_req = 1'b0;
+  logic               reg_write = 1'b0;
+  logic [5:0]         reg_addr = '0;
+  logic [31:0]        reg_wdata = '0;
+  logic               scan_en = 1'b0;
+  logic               test_mode = 1'b0;
+  logic [16:0]        scan_in = '0;
+
+  // observed ports
+  logic [1:0]         link_rx_credit;
+  logic               link_tx_valid;
+  logic [FLIT_W-1:0]  link_tx_flit;
+  logic [1:0]         rtr_rx_credit;
+  logic               rtr_tx_valid;
+  logic [FLIT_W-1:0]  rtr_tx_flit;
+  logic [1:0]         node_rx_credit;
+  logic               node_tx_valid;
+  logic [FLIT_W-1:0]  node_tx_flit;
+  logic               reg_ack;
+  logic [31:0]        reg_rdata;
+  logic [16:0]        scan_out;
+
+  hcu dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .link_rx_valid(link_rx_valid),
+    .link_rx_flit(link_rx_flit),
+    .link_rx_credit(link_rx_credit),
+    .link_tx_valid(link_tx_valid),
+    .link_tx_flit(link_tx_flit),
+    .link_tx_credit(link_tx_credit),
+    .rtr_rx_valid(rtr_rx_valid),
+    .rtr_rx_flit(rtr_rx_flit),
+    .rtr_rx_credit(rtr_rx_credit),
+    .rtr_tx_valid(rtr_tx_valid),
+    .rtr_tx_flit(rtr_tx_flit),
+    .rtr_tx_credit(rtr_tx_credit),
+    .node_rx_valid(node_rx_valid),
+    .node_rx_flit(node_rx_flit),
+    .node_rx_credit(node_rx_credit),
+    .node_tx_valid(node_tx_valid),
+    .node_tx_flit(node_tx_flit),
+    .node_tx_credit(node_tx_credit),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // clocks
+  initial begin
+    forever begin
+      #0.445 clk = 1'b1;
+      #0.444 clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #(REG_CLK_OFFSET_NS);
+    forever begin
+      #(REG_CLK_PERIOD_NS / 2.0) reg_clk = 1'b1;
+      #(REG_CLK_PERIOD_NS / 2.0) reg_clk = 1'b0;
+    end
+  end
+
+  // control outputs by domain
+  // Each returns every unknown port of its domain, first one first.
+  function automatic string core_unknown();
+    string found;
+    found = "";
+    if ($isunknown(link_rx_credit)) found = {found, $sformatf(" link_rx_credit=%b", link_rx_credit)};
+    if ($isunknown(link_tx_valid)) found = {found, $sformatf(" link_tx_valid=%b", link_tx_valid)};
+    if ($isunknown(rtr_rx_credit)) found = {found, $sformatf(" rtr_rx_credit=%b", rtr_rx_credit)};
+    if ($isunknown(rtr_tx_valid)) found = {found, $sformatf(" rtr_tx_valid=%b", rtr_tx_valid)};
+    if ($isunknown(node_rx_credit)) found = {found, $sformatf(" node_rx_credit=%b", node_rx_credit)};
+    if ($isunknown(node_tx_valid)) found = {found, $sformatf(" node_tx_valid=%b", node_tx_valid)};
+    return found;
+  endfunction
+
+  function automatic string reg_unknown();
+    string found;
+    found = "";
+    if ($isunknown(reg_ack)) found = {found, $sformatf(" reg_ack=%b", reg_ack)};
+    return found;
+  endfunction
+
+  function automatic string first_port(input string found);
+    for (int index = 1; index < found.len(); index++) begin
+      if (found[index] == " ") return found.substr(1, index - 1);
+    end
+    return found.substr(1, found.len() - 1);
+  endfunction
+
+  task automatic show_before(input string reset_name);
+    string found;
+    found = {core_unknown(), reg_unknown()};
+    if (found == "") found = " none";
+    $display("four_state: %-16s unknown before the reset:%s", reset_name, found);
+  endtask
+
+  function automatic int unknown_bits(input logic [FLIT_W-1:0] value);
+    int count;
+    count = 0;
+    for (int bit_index = 0; bit_index < FLIT_W; bit_index++) begin
+      if ($isunknown(value[bit_index])) count++;
+    end
+    return count;
+  endfunction
+
+  // check windows
+  bit core_defined = 0;
+  bit reg_defined = 0;
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check_core(output string first);
+    string found;
+    first = "";
+    for (int cycle = 1; cycle <= CORE_CHECK_CYCLES; cycle++) begin
+      @(negedge clk);
+      found = core_unknown();
+      if (first == "" && found != "") begin
+        first = $sformatf("%s in clk cycle %0d after release (%0t), all:%s", first_port(found), cycle, $realtime, found);
+      end
+    end
+  endtask
+
+  task automatic check_reg(output string first);
+    string found;
+    first = "";
+    for (int cycle = 1; cycle <= REG_CHECK_CYCLES; cycle++) begin
+      @(negedge reg_clk);
+      found = reg_unknown();
+      if (first == "" && found != "") begin
+        first = $sformatf("%s in reg_clk cycle %0d after release (%0t), all:%s", first_port(found), cycle, $realtime, found);
+      end
+    end
+  endtask
+
+  // Check every domain that has been reset so far, because a domain that
+  // has never been reset may hold X legitimately.
+  task automatic check_after(input string reset_name);
+    string core_first;
+    string reg_first;
+    string checked;
+    core_first = "";
+    reg_first = "";
+    checked = "";
+    if (core_defined) checked = {checked, " clk"};
+    if (reg_defined) checked = {checked, " reg_clk"};
+    fork
+      if (core_defined) check_core(core_first);
+      if (reg_defined) check_reg(reg_first);
+    join
+    if (core_first == "" && reg_first == "") begin
+      passed++;
+      $display("four_state: %-16s PASS, no unknown control output (domains:%s)", reset_name, checked);
+    end else begin
+      failed++;
+      if (core_first != "") begin
+        $display("four_state: %-16s FAIL, first unknown port %s", reset_name, core_first);
+      end
+      if (reg_first != "") begin
+        $display("four_state: %-16s FAIL, first unknown port %s", reset_name, reg_first);
+      end
+    end
+    $display("four_state: %-16s note unknown data bits: link_tx_flit %0d, rtr_tx_flit %0d, node_tx_flit %0d, reg_rdata %0d",
+             "", unknown_bits(link_tx_flit), unknown_bits(rtr_tx_flit), unknown_bits(node_tx_flit),
+             unknown_bits({{(FLIT_W - 32){1'b0}}, reg_rdata}));
+  endtask
+
+  // resets at their minimum low times
+  task automatic reset_core();
+    show_before("rst_n alone");
+    $display("four_state: rst_n low for %0d clk cycles at %0t", CORE_RESET_CYCLES, $realtime);
+    rst_n = 1'b0;
+    #(CORE_RESET_CYCLES * CLK_PERIOD_NS);
+    rst_n = 1'b1;
+    core_defined = 1;
+    check_after("rst_n alone");
+  endtask
+
+  task automatic reset_reg();
+    show_before("reg_rst_n alone");
+    $display("four_state: reg_rst_n low for %0d reg_clk cycles at %0t", REG_RESET_CYCLES, $realtime);
+    reg_rst_n = 1'b0;
+    #(REG_RESET_CYCLES * REG_CLK_PERIOD_NS);
+    reg_rst_n = 1'b1;
+    reg_defined = 1;
+    check_after("reg_rst_n alone");
+  endtask
+
+  // Release both pins together. reg_rst_n then has been low for its
+  // minimum length before rst_n rises, as the power-up order requires.
+  task automatic reset_both();
+    show_before("both");
+    $display("four_state: reg_rst_n low for %0d reg_clk cycles and rst_n for the last %0d clk cycles of it at %0t",
+             REG_RESET_CYCLES, CORE_RESET_CYCLES, $realtime);
+    reg_rst_n = 1'b0;
+    #(REG_RESET_CYCLES * REG_CLK_PERIOD_NS - CORE_RESET_CYCLES * CLK_PERIOD_NS);
+    rst_n = 1'b0;
+    #(CORE_RESET_CYCLES * CLK_PERIOD_NS);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    core_defined = 1;
+    reg_defined = 1;
+    check_after("both");
+  endtask
+
+  // reset orders
+  // The core is never reset first from an unknown state, because the
+  // power-up order puts reg_rst_n first and an unreset register port may
+  // pass an unknown request into the core.
+  string order;
+
+  initial begin
+    if (!$value$plusargs("order=%s", order)) order = "reg_first";
+    $timeformat(-9, 3, " ns", 10);
+    $display("four_state: order %s, every register starts unknown", order);
+
+    // let the clocks run on the unknown state
+    #23.1;
+
+    if (order == "reg_first") begin
+      reset_reg();
+      reset_core();
+      reset_both();
+    end else if (order == "both_first") begin
+      reset_both();
+      reset_core();
+      reset_reg();
+    end else begin
+      $display("four_state: unknown order %s", order);
+      failed++;
+    end
+
+    $display("FOUR_STATE SUMMARY %0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #(WATCHDOG_NS);
+    $display("four_state: watchdog expired at %0t", $realtime);
+    $finish;
+  end
+
+endmodule

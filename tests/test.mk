@@ -1,0 +1,42 @@
+# Four-state reset check and scan shift simulation
+
+SCAN_ODB ?= build/flow/results/asap7/hcu/base/6_final.odb
+SCAN_REPORT ?= build/flow/reports/asap7/hcu/base/scan_chains.txt
+
+.PHONY: four-state four-state-case scan-shift scan-shift-case
+
+four-state:
+	sh tests/four_state/four_state.sh
+
+# Show the check rejecting an egress whose tx_valid keeps its value in reset.
+# Both orders must reach their summaries and name link_tx_valid.
+four-state-case:
+	@mkdir -p build/four_state
+	@log=build/four_state/case.log; status=0; \
+	echo "four-state-case: running the check on tests/cases/four_state_unreset_valid.sed"; \
+	sh tests/four_state/four_state.sh tests/cases/four_state_unreset_valid.sed > $$log 2>&1 || status=$$?; \
+	grep -E '^four_state: .*(FAIL|order .*passed)' $$log || true; \
+	summaries=$$(grep -c '^four_state: order .*: [0-9]* passed, [0-9]* failed' $$log || true); \
+	if [ $$status -eq 0 ] || [ "$$summaries" != 2 ] || ! grep -q 'FAIL, first unknown port link_tx_valid' $$log; then \
+	  echo "four-state-case: FAIL (the check did not reject the case, see $$log)"; exit 1; \
+	fi; \
+	echo "four-state-case: PASS, the check named link_tx_valid"
+
+scan-shift:
+	SCAN_ODB=$(SCAN_ODB) SCAN_REPORT=$(SCAN_REPORT) sh tests/scan/scan_shift.sh
+
+# Show the check rejecting a netlist with the last scan input of chain 5 cut.
+# The trace and the shift must both name chain 5, and only chain 5 may fail
+# the shift.
+scan-shift-case:
+	@mkdir -p build/scan
+	@log=build/scan/case.log; status=0; \
+	echo "scan-shift-case: running the check with tests/cases/scan_cut_si.tcl on $(SCAN_ODB)"; \
+	SCAN_ODB=$(SCAN_ODB) SCAN_REPORT=$(SCAN_REPORT) SCAN_CASE=tests/cases/scan_cut_si.tcl \
+	  sh tests/scan/scan_shift.sh > $$log 2>&1 || status=$$?; \
+	grep -E '^scan_(cut_si|trace: FAIL|shift: chain .*FAIL|shift: chain trace)' $$log || true; \
+	if [ $$status -eq 0 ] || ! grep -q '^scan_trace: FAIL chain 5 ' $$log \
+	  || ! grep -qE '^scan_shift: chain 5 .*FAIL' $$log || ! grep -q '^scan_shift: chain trace [0-9]* failures, shift 16 passed, 1 failed$$' $$log; then \
+	  echo "scan-shift-case: FAIL (the check did not reject chain 5 alone, see $$log)"; exit 1; \
+	fi; \
+	echo "scan-shift-case: PASS, the trace and the shift named chain 5"
