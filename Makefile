@@ -27,6 +27,8 @@ help:
 	@echo "make scan-shift     shift a pattern through every scan chain of the final netlist (SCAN_ODB=...)"
 	@echo "make four-state-case | scan-shift-case   each check on its bad input, which it must reject"
 	@echo "make bumps          bump feed points for the drop analysis from the floorplan database"
+	@echo "make measure        port-register skew, region utilization, SLVT share and forwarding-loop slack (MEASURE_ODB=...)"
+	@echo "make measure-cases  each measurement on its bad input, which it must reject"
 
 # function checks
 
@@ -50,7 +52,7 @@ model:
 -include flow/flow.mk
 include flow/views.mk
 include tests/test.mk
--include tests/measure.mk
+include tests/measure.mk
 
 # CI: flow through global placement
 
@@ -68,7 +70,7 @@ check-floorplan-global: place-global
 
 ci-flow: place-global
 	$(MAKE) --no-print-directory -j 3 --output-sync=target early-global check-floorplan-global check-floorplan-case \
-	  four-state four-state-case views-case
+	  four-state four-state-case views-case measure-cases
 
 # Run the function groups beside the flow, then report both
 test:

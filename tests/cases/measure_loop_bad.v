@@ -1,0 +1,56 @@
+// Forwarding loop too long for one cycle
+
+module hcu (clk, operand);
+  input clk, operand;
+  wire take_sum, sum, select;
+  wire delay_0, delay_1, delay_2, delay_3, delay_4, delay_5, delay_6, delay_7, delay_8, delay_9, delay_10, delay_11, delay_12, delay_13, delay_14, delay_15, delay_16, delay_17, delay_18, delay_19, delay_20, delay_21, delay_22, delay_23, delay_24, delay_25, delay_26, delay_27, delay_28, delay_29, delay_30, delay_31, delay_32, delay_33, delay_34, delay_35, delay_36, delay_37, delay_38, delay_39, delay_40, delay_41, delay_42, delay_43, delay_44;
+
+  DFFHQNx1_ASAP7_75t_L \u_accum.g_lane[0].u_lane.take_sum$_DFF_P_  (.CLK(clk), .D(operand), .QN(take_sum));
+  DFFHQNx1_ASAP7_75t_L \u_accum.g_lane[0].u_lane.sum[0]$_DFF_P_  (.CLK(clk), .D(delay_44), .QN(sum));
+  AND2x2_ASAP7_75t_L forward_mux (.A(take_sum), .B(sum), .Y(select));
+  BUFx2_ASAP7_75t_L adder_0 (.A(select), .Y(delay_0));
+  BUFx2_ASAP7_75t_L adder_1 (.A(delay_0), .Y(delay_1));
+  BUFx2_ASAP7_75t_L adder_2 (.A(delay_1), .Y(delay_2));
+  BUFx2_ASAP7_75t_L adder_3 (.A(delay_2), .Y(delay_3));
+  BUFx2_ASAP7_75t_L adder_4 (.A(delay_3), .Y(delay_4));
+  BUFx2_ASAP7_75t_L adder_5 (.A(delay_4), .Y(delay_5));
+  BUFx2_ASAP7_75t_L adder_6 (.A(delay_5), .Y(delay_6));
+  BUFx2_ASAP7_75t_L adder_7 (.A(delay_6), .Y(delay_7));
+  BUFx2_ASAP7_75t_L adder_8 (.A(delay_7), .Y(delay_8));
+  BUFx2_ASAP7_75t_L adder_9 (.A(delay_8), .Y(delay_9));
+  BUFx2_ASAP7_75t_L adder_10 (.A(delay_9), .Y(delay_10));
+  BUFx2_ASAP7_75t_L adder_11 (.A(delay_10), .Y(delay_11));
+  BUFx2_ASAP7_75t_L adder_12 (.A(delay_11), .Y(delay_12));
+  BUFx2_ASAP7_75t_L adder_13 (.A(delay_12), .Y(delay_13));
+  BUFx2_ASAP7_75t_L adder_14 (.A(delay_13), .Y(delay_14));
+  BUFx2_ASAP7_75t_L adder_15 (.A(delay_14), .Y(delay_15));
+  BUFx2_ASAP7_75t_L adder_16 (.A(delay_15), .Y(delay_16));
+  BUFx2_ASAP7_75t_L adder_17 (.A(delay_16), .Y(delay_17));
+  BUFx2_ASAP7_75t_L adder_18 (.A(delay_17), .Y(delay_18));
+  BUFx2_ASAP7_75t_L adder_19 (.A(delay_18), .Y(delay_19));
+  BUFx2_ASAP7_75t_L adder_20 (.A(delay_19), .Y(delay_20));
+  BUFx2_ASAP7_75t_L adder_21 (.A(delay_20), .Y(delay_21));
+  BUFx2_ASAP7_75t_L adder_22 (.A(delay_21), .Y(delay_22));
+  BUFx2_ASAP7_75t_L adder_23 (.A(delay_22), .Y(delay_23));
+  BUFx2_ASAP7_75t_L adder_24 (.A(delay_23), .Y(delay_24));
+  BUFx2_ASAP7_75t_L adder_25 (.A(delay_24), .Y(delay_25));
+  BUFx2_ASAP7_75t_L adder_26 (.A(delay_25), .Y(delay_26));
+  BUFx2_ASAP7_75t_L adder_27 (.A(delay_26), .Y(delay_27));
+  BUFx2_ASAP7_75t_L adder_28 (.A(delay_27), .Y(delay_28));
+  BUFx2_ASAP7_75t_L adder_29 (.A(delay_28), .Y(delay_29));
+  BUFx2_ASAP7_75t_L adder_30 (.A(delay_29), .Y(delay_30));
+  BUFx2_ASAP7_75t_L adder_31 (.A(delay_30), .Y(delay_31));
+  BUFx2_ASAP7_75t_L adder_32 (.A(delay_31), .Y(delay_32));
+  BUFx2_ASAP7_75t_L adder_33 (.A(delay_32), .Y(delay_33));
+  BUFx2_ASAP7_75t_L adder_34 (.A(delay_33), .Y(delay_34));
+  BUFx2_ASAP7_75t_L adder_35 (.A(delay_34), .Y(delay_35));
+  BUFx2_ASAP7_75t_L adder_36 (.A(delay_35), .Y(delay_36));
+  BUFx2_ASAP7_75t_L adder_37 (.A(delay_36), .Y(delay_37));
+  BUFx2_ASAP7_75t_L adder_38 (.A(delay_37), .Y(delay_38));
+  BUFx2_ASAP7_75t_L adder_39 (.A(delay_38), .Y(delay_39));
+  BUFx2_ASAP7_75t_L adder_40 (.A(delay_39), .Y(delay_40));
+  BUFx2_ASAP7_75t_L adder_41 (.A(delay_40), .Y(delay_41));
+  BUFx2_ASAP7_75t_L adder_42 (.A(delay_41), .Y(delay_42));
+  BUFx2_ASAP7_75t_L adder_43 (.A(delay_42), .Y(delay_43));
+  BUFx2_ASAP7_75t_L adder_44 (.A(delay_43), .Y(delay_44));
+endmodule
