@@ -553,8 +553,37 @@ about 26,500 um\ :sup:`2`, or 133 x 199 um. The floorplan script computes the
 outline from the synthesized netlist and snaps it to 8 rows in height and 8
 sites in width.
 
-The outline is fixed at RTL freeze. It has not been declared yet, and until
-then it follows the synthesized area.
+The outline was fixed at RTL freeze, from the scan-inserted netlist of the
+frozen RTL at 56% and 1.5:1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width
+     - Height
+     - Area
+   * - Die
+     - 152.928 um
+     - 226.800 um
+     - 34,684 um\ :sup:`2`
+   * - Core (2.16 um inside the die)
+     - 148.608 um
+     - 222.480 um
+     - 33,062 um\ :sup:`2`
+
+The floorplan script still derives the outline from the netlist, and the
+floorplan check (``make check-floorplan``) holds the die to these figures, so
+a change that would move the outline fails the check.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the commit that last changed ``rtl/`` (062daaa, the stage A
+restructure). From freeze on, an RTL change needs a reason from a report, a
+review finding or a failing test, and the reason goes into the commit and into
+the run record in ``runs/``. Coverage of lines and branches joined CI at
+freeze, beside the bench and the mutants.
 
 Macros
 ~~~~~~

@@ -21,6 +21,11 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # settings to config.mk without changing the earlier stages' keys.
 ORFS_BACKEND = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/$(FLOW_BACKEND_CONFIG)
 
+# Detailed routing runs alone and takes most of the flow's time, so it gets
+# 14 threads. Its settings are in route.mk.
+FLOW_ROUTE_CONFIG := flow/route.mk
+ORFS_ROUTE = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/$(FLOW_ROUTE_CONFIG) NUM_CORES=14
+
 # stage inputs
 FLOW_SYNTH_INPUTS = $(sort $(wildcard rtl/hcu*.sv)) $(sort flow/config.mk $(FLOW_CONFIG)) \
   flow/scripts/synth.tcl flow/sdc/func.sdc
@@ -67,13 +72,13 @@ cts: place
 	$(call flow_stage,cts,place,$(FLOW_CTS_INPUTS),do-cts,4_cts.odb,$(ORFS_BACKEND))
 
 grt: cts
-	$(call flow_stage,grt,cts,$(FLOW_BACKEND_CONFIG),do-5_1_grt,5_1_grt.odb,$(ORFS_BACKEND))
+	$(call flow_stage,grt,cts,$(FLOW_BACKEND_CONFIG) flow/scripts/grt_repair.tcl,do-5_1_grt,5_1_grt.odb,$(ORFS_BACKEND))
 
 route: grt
-	$(call flow_stage,route,grt,$(FLOW_BACKEND_CONFIG),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb,$(ORFS_BACKEND))
+	$(call flow_stage,route,grt,$(FLOW_ROUTE_CONFIG),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb,$(ORFS_ROUTE))
 
 finish: route
-	$(call flow_stage,finish,route,$(FLOW_FINISH_INPUTS),do-finish do-gds,6_final.gds,$(ORFS_BACKEND))
+	$(call flow_stage,finish,route,$(FLOW_FINISH_INPUTS),do-finish do-gds,6_final.gds,$(ORFS_ROUTE))
 
 # Placed timing at SS, congestion and a picture of the layout
 reports: place
@@ -93,7 +98,7 @@ check-floorplan: place
 
 # Show the check rejecting a floorplan that breaks the targets. The check
 # must run to its summary and name each planted fault.
-FLOW_CASE_FAULTS = utilization aspect macro_flush macro_facing macro_gap pin_side pin_layer \
+FLOW_CASE_FAULTS = utilization aspect outline macro_flush macro_facing macro_gap pin_side pin_layer \
   routing_layer strap_layer chain_count chain_end chain_coverage
 check-floorplan-case:
 	@mkdir -p $(FLOW_WORK)

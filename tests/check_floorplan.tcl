@@ -154,6 +154,16 @@ if {abs($aspect - 1.5) > 0.02} {
   pass aspect [format "%.3f (core %.3f x %.3f um)" $aspect $core_width $core_height]
 }
 
+# outline fixed at RTL freeze: die 152.928 x 226.800 um, core inset 2.16 um
+set die [$floorplan getDieArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+if {abs($die_width - 152.928) > 0.0005 || abs($die_height - 226.800) > 0.0005} {
+  fail outline [format "die %.3f x %.3f um, frozen at 152.928 x 226.800 um" $die_width $die_height]
+} else {
+  pass outline [format "die %.3f x %.3f um" $die_width $die_height]
+}
+
 # Find the macros; macro m carries m as the last index in its name
 set core [$block getCoreArea]
 set macros {}
