@@ -100,12 +100,6 @@ set flop_mean [mean_arrival [concat $gated_pins $free_pins]]
 puts [format "cts_finish: clk latency at SS, %d gated flops %.1f ps, %d free-running flops %.1f ps, mean %.1f ps" \
   [llength $gated_pins] $gated_mean [llength $free_pins] $free_mean $flop_mean]
 
-# Clock the register files 50 ps ahead of the flip-flops' mean. The read
-# path into the lane sums gains that time, and the write paths, which run
-# from registers straight to the macro pins, can spare it.
-set macro_lead 50.0
-set target [expr {$flop_mean - $macro_lead}]
-
 # Build the macro trunk: one buffer at the centre of the macros' clock pins,
 # and one buffer at each macro's pins (R11)
 set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
@@ -149,36 +143,48 @@ dict for {name pins} $macros {
   incr index
 }
 
-# Feed the trunk from the free-running net whose arrival, plus the trunk's
-# own delay, lands nearest the target. The trunk's delay is first taken as
-# 60 ps, then measured once and the choice made again.
-proc nearest_net {nets delay target} {
-  set best ""
-  foreach net $nets {
-    set miss [expr {abs([net_arrival $net] + $delay - $target)}]
-    if {$best eq "" || $miss < $best_miss} {
-      set best $net
-      set best_miss $miss
+# Feed the trunk from the free-running net that gives the best worst slack
+# of the paths into and out of the macros. An earlier macro clock helps the
+# read path into the lane sums and costs the write paths from the
+# registers, so the nets of the free-running path are tried from the port
+# down, until the slack falls 20 ps below the best.
+proc macro_slack {macro_pins data_pins} {
+  set worst 1e9
+  foreach from_to [list [list -from $macro_pins] [list -to $data_pins]] {
+    foreach path [find_timing_paths {*}$from_to -path_delay max -group_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
     }
   }
-  return $best
+  return $worst
 }
-set candidates [dict values $free_nets]
-set source [nearest_net $candidates 60.0 $target]
-[$trunk findITerm A] connect $source
+set data_pins {}
+dict for {name pins} $macros {
+  lappend data_pins {*}[get_pins "$name/*_in*"]
+}
 global_connect
 detailed_placement
-estimate_parasitics -placement
-set trunk_delay [expr {[mean_arrival $macro_pins] - [net_arrival $source]}]
-set better [nearest_net $candidates $trunk_delay $target]
-if {$better ne $source} {
-  [$trunk findITerm A] disconnect
-  [$trunk findITerm A] connect $better
-  set source $better
+set best ""
+foreach net [lsort -command {apply {{a b} {expr {[net_arrival $a] < [net_arrival $b] ? -1 : 1}}}} [dict values $free_nets]] {
+  if {[[$trunk findITerm A] getNet] ne "NULL"} {
+    [$trunk findITerm A] disconnect
+  }
+  [$trunk findITerm A] connect $net
   estimate_parasitics -placement
+  set slack [macro_slack $macro_pins $data_pins]
+  puts [format "cts_finish: trunk on %s (%.1f ps), macros at %.1f ps, worst macro path slack %.1f ps" \
+    [$net getName] [net_arrival $net] [mean_arrival $macro_pins] $slack]
+  if {$best eq "" || $slack > $best_slack} {
+    set best $net
+    set best_slack $slack
+  } elseif {$slack < $best_slack - 20} {
+    break
+  }
 }
-puts [format "cts_finish: %d macros on %s through their trunk, %.1f ps at SS against a target of %.1f ps" \
-  [dict size $macros] [$source getName] [mean_arrival $macro_pins] $target]
+[$trunk findITerm A] disconnect
+[$trunk findITerm A] connect $best
+estimate_parasitics -placement
+puts [format "cts_finish: %d macros on %s through their trunk, %.1f ps at SS, worst macro path slack %.1f ps" \
+  [dict size $macros] [$best getName] [mean_arrival $macro_pins] $best_slack]
 
 # Read the constraints again with the tree in place, so that the port
 # budgets follow the registers' mean clock arrival
@@ -193,6 +199,9 @@ set_propagated_clock [all_clocks]
 if {[info exists ::env(HCU_TEST_FREE)]} {
   set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
   set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins -hierarchical u_rst_sync.stage1*/D]
+  # scan_en and test_mode reach the reg_clk clock gates, which only shift
+  # uses, so the flow bounds them by the shift period there too.
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks reg_clk]
 }
 estimate_parasitics -placement
 
@@ -212,8 +221,11 @@ puts "cts_finish: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair setup and hold at both corners, then legalize
-repair_timing_helper
+# Repair setup and hold at both corners, then legalize. Setup repair is
+# held to 200 moves, because beyond them it ran for half an hour without
+# moving the worst endpoint.
+repair_timing_helper -setup -max_iterations 200
+repair_timing_helper -hold
 detailed_placement
 estimate_parasitics -placement
 puts "cts_finish: after repair"
