@@ -369,10 +369,16 @@ domain.
 The clock enters on the north edge between the macro columns, at the north
 end of the lane channel. Clock gates (``hcu_clock_gate``, an ``ICGx1`` with
 ``SE`` on ``scan_en``) sit on each FIFO entry, pipeline stage, table entry and
-register group. Each macro's clock
-pins are hung on the register tree after clock tree synthesis through a buffer
-of their own at the pins, because 50 fF of macro clock pins on a leaf net
-breaks the 60 ps clock slew limit (R11).
+register group. The tree builder balances the gated branches against the
+free-running flip-flops with a delay chain at the root. The macros are taken
+off the clock net before the tree is built, because the tree builder would
+give them a tree of their own. Afterwards each macro's clock pins get a buffer
+of their own at the pins (R11), fed by one trunk buffer at the centre of the
+macro columns. The trunk hangs on the net of the free-running path that gives
+the best slack into and out of the macros, which clocks them about 140 ps
+ahead of the flip-flops: the read path into the lane sums gains that time and
+the write paths can spare it. ``flow/scripts/cts_finish.tcl`` tries the nets
+in turn and reports each.
 
 Resets
 ------
@@ -450,7 +456,11 @@ flops after the floorplan and stitches 17 chains by placement after global
 placement. Chains 0 to 15 are on ``clk``, in vertical strips of about 1,750
 flip-flops each, and chain 16 is on ``reg_clk``. ``SDFH`` has only an inverted
 output, so data inverts at each flop along a chain and the scan shift
-simulation must allow for it.
+simulation must allow for it. After the clock tree is built, each chain keeps
+its flops but is regrouped so that flops on one leaf clock net follow each
+other (``flow/scripts/scan_reorder.tcl``). Stitched by location alone, 24,217
+of the 28,626 scan inputs missed the 10 ps hold margin behind the gated
+branches' skew, and regrouped 3,922 did, before hold repair.
 
 The flow reads the functional constraints with ``scan_en`` and ``test_mode``
 left free, so that shift paths also get hold repair. Sign-off holds them by

@@ -33,7 +33,7 @@ FLOW_FLOORPLAN_INPUTS = flow/scripts/floorplan.tcl flow/scripts/scan_replace.tcl
   flow/scripts/macro_place.tcl flow/scripts/pdn.tcl
 FLOW_PLACE_INPUTS = flow/scripts/io_place.tcl flow/scripts/scan_stitch.tcl \
   flow/scripts/place_checks.tcl flow/scripts/place_repair.tcl flow/sdc/shift.sdc
-FLOW_CTS_INPUTS = flow/backend.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_finish.tcl
+FLOW_CTS_INPUTS = flow/backend.mk flow/scripts/cts_prepare.tcl flow/scripts/scan_reorder.tcl flow/scripts/cts_finish.tcl
 FLOW_FINISH_INPUTS = flow/scripts/final_prepare.tcl
 
 # Key a stage on the contents of its inputs and on the key of the stage
@@ -123,3 +123,19 @@ check-floorplan-case:
 bumps: floorplan
 	cd $(FLOW_ROOT) && HCU_BUMP_ODB=$(FLOW_RESULTS)/2_floorplan.odb HCU_BUMP_TOML=signoff/hcu_bumps.toml \
 	  openroad -no_init -threads 1 -exit flow/scripts/bump_sources.tcl
+
+# Layout picture and global-route congestion map of the routed block, for
+# the run record
+FLOW_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+FLOW_PICTURE_LEFS = $(FLOW_LEF_DIR)/asap7_tech_1x_201209.lef $(FLOW_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(FLOW_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(FLOW_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(FLOW_LEF_DIR)/fakeregfile_128x64.lef
+PICTURE_DIR ?= $(FLOW_REPORTS)
+
+.PHONY: pictures
+pictures: finish
+	cd $(FLOW_ROOT) && klayout -zz -r flow/scripts/layout_picture.py -rd def_file=$(FLOW_RESULTS)/6_final.def \
+	  -rd png=$(PICTURE_DIR)/layout.png -rd lefs="$(FLOW_PICTURE_LEFS)"
+	cd $(FLOW_ROOT) && HCU_MAP_ODB=$(FLOW_RESULTS)/5_1_grt.odb HCU_MAP_CSV=$(FLOW_REPORTS)/congestion_map.csv \
+	  openroad -no_init -threads 1 -exit flow/scripts/congestion_map.tcl
+	cd $(FLOW_ROOT) && python3 flow/scripts/congestion_png.py $(FLOW_REPORTS)/congestion_map.csv $(PICTURE_DIR)/congestion.png

@@ -3,6 +3,10 @@
 include = ["signoff/hcu.limits.toml", "signoff/hcu_bumps.toml"]
 design = "design.json"
 
+# The block has about 120,000 placed instances, so every tool gets four
+# times its usual time before it is stopped.
+patience = 4
+
 [files]
 synth = "build/flow/results/asap7/hcu/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/hcu/base/6_final.odb"

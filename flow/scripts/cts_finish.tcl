@@ -186,6 +186,10 @@ estimate_parasitics -placement
 puts [format "cts_finish: %d macros on %s through their trunk, %.1f ps at SS, worst macro path slack %.1f ps" \
   [dict size $macros] [$best getName] [mean_arrival $macro_pins] $best_slack]
 
+# Regroup the scan chains by leaf clock net
+source [file join [file dirname [info script]] scan_reorder.tcl]
+detailed_placement
+
 # Read the constraints again with the tree in place, so that the port
 # budgets follow the registers' mean clock arrival
 set ::clock_tree_built 1
