@@ -28,15 +28,15 @@ for {set column 0} {$column < [llength $xs]} {incr column} {
     foreach layer $layers {
       set layer_usage [$grid getUsage $layer $column $row]
       set layer_capacity [$grid getCapacity $layer $column $row]
-      incr usage $layer_usage
-      incr capacity $layer_capacity
+      set usage [expr {$usage + $layer_usage}]
+      set capacity [expr {$capacity + $layer_capacity}]
       if {$layer_usage > $layer_capacity} {
         incr overflow
       }
     }
-    incr total_usage $usage
-    incr total_capacity $capacity
-    puts $output [format "%.2f,%.2f,%d,%d" [expr {[lindex $xs $column] / $micron}] \
+    set total_usage [expr {$total_usage + $usage}]
+    set total_capacity [expr {$total_capacity + $capacity}]
+    puts $output [format "%.2f,%.2f,%.0f,%.0f" [expr {[lindex $xs $column] / $micron}] \
       [expr {[lindex $ys $row] / $micron}] $usage $capacity]
   }
 }

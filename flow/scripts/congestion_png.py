@@ -29,7 +29,7 @@ def colour(value):
     return (255, int(255 * (1 - shade)), 0)
 
 
-scale = 4
+scale = 2
 width = len(xs) * scale
 height = len(ys) * scale
 lines = []
