@@ -67,9 +67,10 @@ stands and what has not.
      - The enable of each gate includes the synchronized reset, and the
        minimum reset length counts the gate's latch.
      - Runs ``reset_core``, ``reset_reg`` and ``reset_both`` from a random
-       start, gate-level runs from random starts, the four-state check after
-       reset
-     - bench runs pass; gate-level and four-state checks not run
+       start, gate-level runs from random starts (sign-off ``gatesim``), the
+       four-state check after each reset (``make four-state``)
+     - bench runs pass; four-state check passes for every reset in both
+       power-up orders; gate-level runs fail in run R1 (a credit is seen in the first cycle of reset from a random start, before the synchronizer has acted)
    * - R6
      - One queue opens all 32 entries while the contributions that would free
        them wait behind a blocked head of another queue. A shared completion
@@ -98,17 +99,20 @@ stands and what has not.
      - Stage A ends at a registered grant and entry, the selection moves to
        stage M, and an allocation is visible to the next flit's compare.
      - Placed timing at SS with the stage A paths reported, model
-       ``hcu_pipeline`` for the allocation bypass
-     - open: stage A misses at placement (run P3); model ``hcu_pipeline`` passes
+       ``hcu_pipeline`` for the allocation bypass, routed timing (run R1)
+     - stage A met at placement (+8.6 ps, run P4) and missed after the tree
+       (run R1, the open flags at -148.8 ps behind a long scan wire); model
+       ``hcu_pipeline`` passes
    * - R9
      - The area under the macro columns is about 77% full with both
        completion queues, the node ingress, stage A and the tag matcher in it.
      - serious
      - Macros flush with the north edge, each completion queue beside its own
        egress, and a region table with none above 65%.
-     - Region utilization from the placed database, global-route congestion
-       map
-     - not run (no region report or global route yet)
+     - Region utilization from the placed database (``make measure``,
+       regions held to 65%), global-route congestion map (run R1)
+     - passes: regions 32% to 57% and the densest 10 um bin 63.4% at
+       placement (run P4), no global-route overflow (run R1)
    * - R10
      - ``reg_rdata`` launched by ``clk`` registers cannot be timed against its
        5 ns budget on ``reg_clk``.
@@ -116,14 +120,15 @@ stands and what has not.
      - 32 ``reg_clk`` registers at the pins load the held data as ``reg_ack``
        rises.
      - Func-mode port timing on ``reg_clk``, the crossings check
-     - not run (no sign-off timing or crossings yet)
+     - crossings check passes (run R1); the worst slack misses of R1 are on ``clk`` paths and one ``rtr_rx`` input; the ``reg_clk`` paths were not read apart
    * - R11
      - The macro clock pins (50 fF per macro) on a leaf net take its slew past
        the 60 ps limit.
      - minor
      - Each macro's clock pins get a buffer of their own at the pins.
      - Clock slew after CTS and at sign-off
-     - not run (no clock tree yet)
+     - fix in place (``cts_finish.tcl``, one buffer at each macro's pins);
+       the slew misses of run R1 are on data pins
    * - R12
      - ``TAG_BASE`` read at stage A and again at stage M can send a flit to a
        full queue when it is written in between.

@@ -61,3 +61,13 @@ at SS with 5% derates and 27 ps setup uncertainty, functional mode.
      - none at global route
      - not run
      - 33,062
+   * - R1
+     - Clock tree, routing and the first full sign-off
+       (``r04_clock_tree_and_route.rst``)
+     - GDS after two detailed-routing iterations
+     - -127.2 (sign-off, extracted)
+     - -42
+     - -2.2 at FF (sign-off)
+     - none at global route
+     - 10,940 router markers
+     - 33,062
