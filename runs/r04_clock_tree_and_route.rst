@@ -140,7 +140,8 @@ Sign-off
 
 The sign-off command ran every check on the routed database and GDS, split
 into six runs side by side (``--only`` by group, each with ``--record``). The
-DRC deck and the drop analysis had not finished when the pass ended.
+DRC deck, the routing check and four timing checks had not finished when the
+pass ended.
 
 .. list-table:: Sign-off of run R1
    :header-rows: 1
@@ -179,17 +180,24 @@ DRC deck and the drop analysis had not finished when the pass ended.
    * - lvs
      - fail
      - 251 shorts, from the router's markers
-   * - routing, ir, drc, clocks, sdc, constrained, exceptions
+   * - ir
+     - fail
+     - drop 100.6% on VDD and 132.1% on VSS, worst at the register-file
+       macros (704 mV at macro 5): the macros' supply pins are not reached
+       through a low-resistance path from the bump points, which the next
+       pass must find in the macro grid
+   * - routing, drc, clocks, sdc, constrained, exceptions
      - not finished
      - the runs were still going when the pass ended
    * - antenna, frozen, rebuilt, levels, faults
      - not applicable
      - no antenna rules in the kit, nothing frozen, no views or faults listed
 
-Not run on the routed database in this pass: the scan shift simulation, the
-measurements (SLVT share, region utilization, port-register skew, loop
-slack) and the hand-off views. Each was started after the GDS and had not
-finished.
+The scan shift simulation ran on the final database (``make scan-shift``):
+all 17 chains traced and shifted, and no chain ends on a synchronizer's first
+stage. Not run on the routed database in this pass: the measurements (SLVT
+share, region utilization, port-register skew, loop slack) and the hand-off
+views, which were queued behind it.
 
 Next pass
 ---------
