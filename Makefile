@@ -69,7 +69,7 @@ check-floorplan-global: place-global
 	  HCU_CHECK_CONFIG=flow/config.mk openroad -no_init -threads 4 -exit tests/check_floorplan.tcl
 
 ci-flow: place-global
-	$(MAKE) --no-print-directory -j 3 --output-sync=target early-global check-floorplan-global check-floorplan-case \
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=target early-global check-floorplan-global check-floorplan-case \
 	  four-state four-state-case views-case measure-cases
 
 # Run the function groups beside the flow, then report both
@@ -83,6 +83,10 @@ test:
 	for part in function flow; do \
 	  status=$$(cat $(BUILD)/ci/$$part.status 2>/dev/null || echo missing); \
 	  echo "== $$part (exit $$status)"; tail -25 $(BUILD)/ci/$$part.log; \
+	  if [ "$$status" != 0 ]; then \
+	    echo "-- $$part: failed targets and FAIL lines"; \
+	    grep -E '\*\*\*|FAIL' $(BUILD)/ci/$$part.log | grep -v 'failed as it should' | head -40; \
+	  fi; \
 	  if [ "$$status" = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

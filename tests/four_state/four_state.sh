@@ -4,7 +4,9 @@
 set -u
 cd "$(dirname "$0")/../.."
 case_file=${1:-}
-work=build/four_state
+# The check and its bad case run side by side in CI, so each has a work
+# folder of its own, and neither empties the other's.
+work=build/four_state/reset
 if [ -n "$case_file" ]; then
   work=build/four_state/case
 fi
