@@ -12,6 +12,8 @@ module hcu_tb;
   localparam int RX_NODE = 1;
   localparam int RX_RTR = 2;
   localparam real WATCHDOG_NS = 40000.0;
+  // edges of a domain's clock for its reset to reach all of its flip-flops
+  localparam int unsigned RESET_EDGES = 4;
 
   // Far ends, scoreboard and stimulus queues. They live in a class because
   // class methods are compiled out of line, which keeps the Verilator build short.
@@ -789,6 +791,12 @@ module hcu_tb;
   bit core_held_last = 1;
   bit dut_seen_reset = 0;
   bit sampled_reset_last = 1;
+  // Edges of clk seen with rst_n low since it last fell. The unit's reset
+  // reaches all of its flip-flops after four edges (two through the
+  // synchronizer, one through the clock-gate latch, one to take it), so
+  // the ports are judged in reset only from then. Before that, from a
+  // random start, the unit's registers still hold their start values.
+  int unsigned core_reset_edges = 0;
 
   always @(posedge clk) begin
     bit valid;
@@ -811,11 +819,12 @@ module hcu_tb;
     bench.far_reset_age = bench.far_reset_now ? bench.far_reset_age + 1 : 0;
     core_sync1 <= rst_n;
     core_sync2 <= core_sync1;
+    core_reset_edges = rst_n ? 0 : (core_reset_edges < RESET_EDGES ? core_reset_edges + 1 : core_reset_edges);
     far_sync1 <= far_rst_n;
     far_sync2 <= far_sync1;
 
     // ports are quiet while the core is in reset
-    if (bench.sampled_reset) begin
+    if (bench.sampled_reset && (dut_seen_reset || core_reset_edges >= RESET_EDGES)) begin
       if (!sampled_reset_last || !dut_seen_reset) bench.flush();
       dut_seen_reset = 1;
       for (int p = 0; p < 3; p++) begin
