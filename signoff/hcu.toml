@@ -82,3 +82,42 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flip-flops after the floorplan and the chains are stitched after global placement; scan_in is unread and scan_out tied low in the RTL"
+
+# Ports that the interface leaves constant or unread
+
+[[allow]]
+what = "constant_output"
+names = ["link_tx_flit[29]"]
+reason = "the turned bit of every link_tx copy is 0 (HCU interface, section Potential flits)"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "reg_rdata[16]", "reg_rdata[17]", "reg_rdata[18]", "reg_rdata[19]",
+  "reg_rdata[20]", "reg_rdata[21]", "reg_rdata[22]", "reg_rdata[23]",
+  "reg_rdata[24]", "reg_rdata[25]", "reg_rdata[26]", "reg_rdata[27]",
+  "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[30]", "reg_rdata[31]"
+]
+reason = "the widest register has 16 bits (HCU interface, section Registers), so read data bits 31 to 16 are always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["link_rx_flit[29]", "node_rx_flit[29]"]
+reason = "link_rx and node_rx carry charge flits, and the turned bit has a meaning only for potential flits (HCU interface, section Flit); a combined flit is sent with turned 0"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]",
+  "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]",
+  "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]",
+  "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]",
+  "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]",
+  "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"
+]
+reason = "the widest writable field is TAG_BASE[8:0] (HCU interface, section Registers), so write data bits 31 to 9 are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["rtr_tx_credit[3]"]
+reason = "credits from the router are indexed {class, VC}, and the unit sends potential copies to the router on VC 0 only (HCU interface, section Potential flits), so the potential VC 1 credit is never used"
