@@ -49,6 +49,8 @@ export PRE_FLOORPLAN_TCL = $(HCU_ROOT)/flow/scripts/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(HCU_ROOT)/flow/scripts/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(HCU_ROOT)/flow/scripts/macro_place.tcl
 export PDN_TCL = $(HCU_ROOT)/flow/scripts/pdn.tcl
+# pdngen cuts the M8 straps at the macro columns; this joins them again
+export POST_PDN_TCL = $(HCU_ROOT)/flow/scripts/pdn_bridge.tcl
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(HCU_ROOT)/flow/scripts/io_place.tcl

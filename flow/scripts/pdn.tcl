@@ -42,12 +42,17 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 
 # The M8 straps run along the rails, so a strap hides every rail under it
 # from the M9 via stacks, and pdngen then reports the rows as unconnected
-# channels. Each strap is kept 0.16 um wide, centred on a rail of its own
-# net and joined to it directly: VSS rails lie on even rows from the core
-# edge and VDD rails on odd rows, so the straps are 21 rows (5.67 um) apart
-# and VSS is centred 10 rows up.
-add_pdn_stripe -grid core -layer M8 -width 0.16 -spacing [expr {21 * 0.27 - 0.16}] \
-  -pitch [expr {42 * 0.27}] -offset [expr {10 * 0.27}] -starts_with GROUND
+# channels. Each strap is centred on a rail of its own net and joined to it
+# directly: VSS rails lie on even rows from the core edge and VDD rails on
+# odd rows, so the straps of the two nets are 5 rows (1.35 um) apart, VSS
+# centred 10 rows up, and each net has a strap every 10 rows (2.7 um).
+# A strap is 0.40 um wide, which keeps the M8 spacing of 0.04 um from the
+# via stack landings of the other net's rails 0.27 um away. In run R1 the
+# straps were 0.16 um wide and 42 rows apart, and the drop across them
+# reached 74 mV at the ends of some rows and 120 mV at the macros.
+set m8_width 0.40
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {5 * 0.27 - $m8_width}] \
+  -pitch [expr {10 * 0.27}] -offset [expr {10 * 0.27}] -starts_with GROUND
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset $strap_offset
 

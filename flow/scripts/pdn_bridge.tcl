@@ -1,0 +1,258 @@
+# HCU power grid: M8 straps across the macro columns
+#
+# pdngen cuts every core-grid layer that a macro grid uses inside the macro
+# and its halo. The macro grid joins the M4 supply pins to M9 through M8, so
+# each M8 strap stops at both sides of each macro column. The macros stand
+# in two columns from y = 90 um to the north edge, so above that line the
+# channel between the columns and the M9 straps over the macros have no
+# horizontal path to the rest of the grid: run R1 read 0.35 V at cells
+# below the east column and 0.52 V in the channel.
+#
+# This step joins each pair of M8 strap ends on one row by a strap of the
+# same width across the gap. Inside a gap only macro-grid via stacks stand;
+# every stack whose M8 landing lies within the new strap or its spacing
+# window is taken out, since a stack of the other net would short and one
+# of the same net would stack its V8 cuts on the new ones. Where the new
+# strap crosses an M9 strap of its own net, it gets the same M8 to M9 via
+# that pdngen puts at every core crossing.
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set tech [ord::get_db_tech]
+set m8 [$tech findLayer M8]
+set m9 [$tech findLayer M9]
+# the M8 keep-out around a new strap, past its edges: the M8 spacing of
+# 0.04 um and 0.02 um to spare
+set window [expr {round(0.06 * $micron)}]
+
+# M8 and M9 straps, by net
+set nets {}
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { utl::error FLW 930 "pdn_bridge: no net $name" }
+  lappend nets $net
+}
+
+proc pdn_bridge_shapes {net layer} {
+  set shapes {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} continue
+      if {[[$sbox getTechLayer] getName] ne [$layer getName]} continue
+      lappend shapes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] $swire]
+    }
+  }
+  return $shapes
+}
+
+# the M8 to M9 via of the core grid, found at a crossing of its own straps,
+# for straps of the given height
+proc pdn_bridge_core_via {net height} {
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} continue
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL"} continue
+      if {[[$via getBottomLayer] getName] ne "M8" || [[$via getTopLayer] getName] ne "M9"} continue
+      if {[$sbox yMax] - [$sbox yMin] == $height} { return $via }
+    }
+  }
+  return "NULL"
+}
+
+# the height of the core grid's M8 straps: the most common height of the
+# M8 shapes longer than 2 um
+proc pdn_bridge_strap_height {net layer micron} {
+  set count [dict create]
+  foreach shape [pdn_bridge_shapes $net $layer] {
+    lassign $shape x0 y0 x1 y1
+    if {$x1 - $x0 < 2 * $micron} continue
+    dict incr count [expr {$y1 - $y0}]
+  }
+  set best 0
+  set height 0
+  dict for {h n} $count { if {$n > $best} { set best $n; set height $h } }
+  return $height
+}
+
+set bridges 0
+set removed 0
+set joined 0
+set strap_height [pdn_bridge_strap_height [lindex $nets 0] $m8 $micron]
+if {$strap_height == 0} { utl::error FLW 935 "pdn_bridge: no M8 straps found" }
+foreach net $nets {
+  set via [pdn_bridge_core_via $net $strap_height]
+  if {$via eq "NULL"} {
+    utl::error FLW 931 "pdn_bridge: no M8 to M9 via on a strap of [expr {$strap_height / double($micron)}] um found on [$net getName]"
+  }
+  # M8 segments by row
+  set rows [dict create]
+  foreach shape [pdn_bridge_shapes $net $m8] {
+    lassign $shape x0 y0 x1 y1 swire
+    # only the straps of the core grid
+    if {$y1 - $y0 != $strap_height || $x1 - $x0 < 2 * $micron} continue
+    dict lappend rows "$y0 $y1" $shape
+  }
+  set straps9 [pdn_bridge_shapes $net $m9]
+  dict for {key segments} $rows {
+    lassign $key y0 y1
+    set segments [lsort -integer -index 0 $segments]
+    for {set i 0} {$i < [llength $segments] - 1} {incr i} {
+      set left [lindex $segments $i]
+      set right [lindex $segments [expr {$i + 1}]]
+      set gx0 [lindex $left 2]
+      set gx1 [lindex $right 0]
+      if {$gx1 <= $gx0} continue
+      set swire [lindex $left 4]
+      # take out the macro-grid stacks in the window, both nets
+      set wy0 [expr {$y0 - $window}]
+      set wy1 [expr {$y1 + $window}]
+      foreach other $nets {
+        foreach owire [$other getSWires] {
+          set doomed {}
+          foreach sbox [$owire getWires] {
+            if {![$sbox isVia]} continue
+            if {[$sbox xMax] <= $gx0 || [$sbox xMin] >= $gx1} continue
+            if {[$sbox yMax] <= $wy0 || [$sbox yMin] >= $wy1} continue
+            lappend doomed [list [expr {([$sbox xMin] + [$sbox xMax]) / 2}] [expr {([$sbox yMin] + [$sbox yMax]) / 2}]]
+          }
+          if {$doomed eq {}} continue
+          # a stack is every via at the same place, V4 to V8, with its
+          # landing shapes on M5 to M8
+          foreach sbox [$owire getWires] {
+            if {![$sbox isVia]} {
+              if {[lsearch {M5 M6 M7 M8} [[$sbox getTechLayer] getName]] < 0} continue
+              if {[$sbox xMax] <= $gx0 || [$sbox xMin] >= $gx1} continue
+            }
+            set cx [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+            set cy [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+            foreach spot $doomed {
+              if {abs($cx - [lindex $spot 0]) < 300 && abs($cy - [lindex $spot 1]) < 60} {
+                odb::dbSBox_destroy $sbox
+                incr removed
+                break
+              }
+            }
+          }
+        }
+      }
+      # the strap across the gap, overlapping both ends
+      odb::dbSBox_create $swire $m8 [expr {$gx0 - 100}] $y0 [expr {$gx1 + 100}] $y1 STRIPE
+      incr bridges
+      # vias to the M9 straps of the same net that it crosses
+      foreach strap $straps9 {
+        lassign $strap sx0 sy0 sx1 sy1
+        if {$sx1 <= $gx0 || $sx0 >= $gx1 || $sy0 > $y0 || $sy1 < $y1} continue
+        odb::dbSBox_create $swire $via [expr {($sx0 + $sx1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+        incr joined
+      }
+    }
+  }
+}
+puts "pdn_bridge: $bridges M8 straps joined across the macro columns, $joined vias to M9, $removed macro-grid via and landing shapes taken out"
+if {$bridges == 0} { utl::error FLW 932 "pdn_bridge: no M8 strap was cut, so the grid is not the one this step was written for" }
+
+# Rails under an M8 strap of their own net
+#
+# A rail that runs under an M8 strap of its own net gets no M2 to M9 stack,
+# because the strap lies in the way, and pdngen joins the rail to the strap
+# by a single stack of four cuts at the middle of their overlap. Run R1 read
+# up to 74 mV at the ends of such rows. The stack is copied to every
+# crossing of the row with an M9 strap of the same net, where the strap
+# already has its M8 to M9 via, so that the row is fed like every other
+# row: from each M9 strap of its net, 10.8 um apart.
+
+proc pdn_bridge_stack {net y0 y1} {
+  # the M2 to M8 stacks on the rail under the strap: the x of each, and the
+  # shapes of the first with their x relative to it
+  set cy [expr {($y0 + $y1) / 2}]
+  set found {}
+  set xs {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {abs(([$sbox yMin] + [$sbox yMax]) / 2 - $cy) > 20} continue
+      if {[$sbox xMax] - [$sbox xMin] > 2000} continue
+      set sx [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      if {[$sbox isVia]} {
+        set v [$sbox getBlockVia]
+        if {$v eq "NULL"} { set v [$sbox getTechVia] }
+        if {$v eq "NULL"} continue
+        set bottom [[$v getBottomLayer] getName]
+        if {[lsearch {M2 M3 M4 M5 M6 M7} $bottom] < 0} continue
+        lappend found [list via $sx $swire $v [expr {([$sbox yMin] + [$sbox yMax]) / 2}] [$sbox getWireShapeType]]
+        if {$bottom eq "M2"} { lappend xs $sx }
+      } else {
+        set layer [$sbox getTechLayer]
+        if {[lsearch {M3 M4 M5 M6 M7} [$layer getName]] < 0} continue
+        lappend found [list wire $sx $swire $layer [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] [$sbox getWireShapeType]]
+      }
+    }
+  }
+  if {![llength $xs]} { return {} }
+  set x [lindex $xs 0]
+  set shapes {}
+  foreach shape $found {
+    set sx [lindex $shape 1]
+    if {abs($sx - $x) > 300} continue
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape kind sx swire v vy type
+      lappend shapes [list via $swire $v [expr {$sx - $x}] $vy $type]
+    } else {
+      lassign $shape kind sx swire layer wx0 wy0 wx1 wy1 type
+      lappend shapes [list wire $swire $layer [expr {$wx0 - $x}] $wy0 [expr {$wx1 - $x}] $wy1 $type]
+    }
+  }
+  return [list $xs $shapes]
+}
+
+proc pdn_bridge_rail_at {net layer x y0 y1} {
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [$sbox getTechLayer] ne $layer} continue
+      if {[$sbox yMin] < $y0 || [$sbox yMax] > $y1} continue
+      if {[$sbox xMin] <= $x - 1000 && [$sbox xMax] >= $x + 1000} { return 1 }
+    }
+  }
+  return 0
+}
+
+set m2 [$tech findLayer M2]
+set stacks 0
+foreach net $nets {
+  set rows [dict create]
+  foreach shape [pdn_bridge_shapes $net $m8] {
+    lassign $shape x0 y0 x1 y1
+    if {$y1 - $y0 != $strap_height} continue
+    dict set rows "$y0 $y1" 1
+  }
+  set straps9 [pdn_bridge_shapes $net $m9]
+  foreach key [dict keys $rows] {
+    lassign $key y0 y1
+    lassign [pdn_bridge_stack $net $y0 $y1] xs shapes
+    if {![llength $xs]} {
+      utl::error FLW 933 "pdn_bridge: no M2 to M8 stack under the [$net getName] strap at [expr {$y0 / double($micron)}] um"
+    }
+    foreach strap $straps9 {
+      lassign $strap sx0 sy0 sx1 sy1
+      if {$sy0 > $y0 || $sy1 < $y1} continue
+      set sx [expr {($sx0 + $sx1) / 2}]
+      set near 0
+      foreach x $xs { if {abs($sx - $x) < 2 * $micron} { set near 1 } }
+      if {$near} continue
+      # only where a rail of the net runs under the strap
+      if {![pdn_bridge_rail_at $net $m2 $sx $y0 $y1]} continue
+      foreach shape $shapes {
+        if {[lindex $shape 0] eq "via"} {
+          lassign $shape kind swire via vx vy type
+          odb::dbSBox_create $swire $via [expr {$sx + $vx}] $vy $type
+        } else {
+          lassign $shape kind swire layer wx0 wy0 wx1 wy1 type
+          odb::dbSBox_create $swire $layer [expr {$sx + $wx0}] $wy0 [expr {$sx + $wx1}] $wy1 $type
+        }
+      }
+      incr stacks
+    }
+  }
+}
+puts "pdn_bridge: $stacks M2 to M8 stacks added under the M8 straps"
+if {$stacks == 0} { utl::error FLW 934 "pdn_bridge: no stack was added under the M8 straps" }
