@@ -2,9 +2,10 @@
 
 include $(dir $(lastword $(MAKEFILE_LIST)))backend.mk
 
-# Stop detailed routing after its first iteration. At 113,000 cells that
-# iteration takes 26 minutes on 14 threads and leaves 56,873 markers, and
-# each further one takes 10 to 20 minutes, so this first pass streams a GDS
-# from the first iteration and leaves the markers to the routing and DRC
-# checks.
-export DETAILED_ROUTE_END_ITERATION = 1
+# Stop detailed routing after iteration 4 (iterations count from 0). In
+# run R1, at 113,000 cells on 14 threads, iterations 0 and 1 took about
+# 27 minutes each and left 56,873 and then 10,940 markers; later iterations
+# reroute only around the markers. Five iterations fit the time that a
+# pass from a clean checkout has, and what they leave is reported by the
+# routing and DRC checks.
+export DETAILED_ROUTE_END_ITERATION = 4
