@@ -99,9 +99,12 @@ test:
 # parts that failed are named at the end.
 SIGNOFF_SCRIPTS = four-state scan-shift measure views
 
+# SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff: finish
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/full || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || failed="$$failed signoff"; \
 	for target in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
