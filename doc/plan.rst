@@ -780,9 +780,25 @@ Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Signals route on M1 to M7. The grid has the cells' M1 and M2 rails and straps
-on M8 and M9 only, at a pitch of 10.8 um, joined by via stacks. The M9 straps
-are aligned to the macro columns, and via stacks from M9 reach the macros' M4
-supply pins.
+on M8 and M9 only, joined by via stacks. The M9 straps are 1.6 um wide, 10.8 um
+apart per net, vertical, and aligned to the macro columns; via stacks from M9
+reach the macros' M4 supply pins. The M8 straps are horizontal, 0.40 um wide,
+each centred on a rail of its own net, 2.7 um apart per net with the two nets
+1.35 um apart. A rail under no M8 strap is joined to each M9 strap of its net
+that crosses it; a rail under an M8 strap is joined to the strap at each of
+those crossings.
+
+pdngen cuts the M8 straps at both macro columns, because the macros' own grid
+passes through M8 on its way to M9. Run R1 lost the channel between the
+columns and the macros' supply that way (a drop of 100.6% on VDD and 132.1%
+on VSS), and also joined each rail under an M8 strap at one point only
+(74 mV at the ends of those rows). ``flow/scripts/pdn_bridge.tcl`` runs after
+pdngen: it joins each cut strap across the column, takes out the macro stacks
+that stand in the way of a joined strap (about half of them), and copies the
+rail's stack to every crossing. With that grid and the wider, denser M8
+straps, the same analysis on R1's routed cells read 33.3 mV on VDD and
+34.2 mV on VSS at the macros and under 20 mV at every standard cell; the
+figure of the run that is built with the grid is in ``runs/``.
 
 Static IR drop is analysed with the supply entering at bump points on the M9
 straps rather than over all straps. Each rail is fed from a 50 um grid of
