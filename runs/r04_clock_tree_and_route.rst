@@ -199,6 +199,54 @@ stage. Not run on the routed database in this pass: the measurements (SLVT
 share, region utilization, port-register skew, loop slack) and the hand-off
 views, which were queued behind it.
 
+Full sign-off run
+-----------------
+
+After the pass, the sign-off command ran once more on the same routed
+database and GDS with every check in one run (``signoff run
+signoff/hcu.toml -j 5 --record``), which writes the figures in
+``runs/signoff.csv``. Its verdict line:
+
+.. code-block:: text
+
+   SIGNOFF FAIL hcu (not signed off): 18 passed; failed: clocks, goals, record;
+   open: gatesim, structure, routing, ir, drc, lvs, slack, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults
+
+Goals and record failed only because their pending rows, written for the
+partial runs, no longer had anything to hold; the rows were removed. The
+checks that had not finished before:
+
+.. list-table:: Checks of the full run that the partial runs had not finished
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure
+   * - sdc, constrained, exceptions
+     - pass
+     - 20 exceptions, 1,126 excepted endpoints of 119,404
+   * - clocks
+     - fail
+     - port skew 52.7 ps at SS in ``func`` against 44.45 ps, on 42 of 3,308
+       port registers (worst ``u_link_tx.tx_flit[264]``); clock slew 71.7 ps
+       at TT against 60 ps on 5 flip-flop clock pins
+   * - drc
+     - fail
+     - 59 errors in 6 rules that a stock block does not break: M4.S.2 32,
+       V4.S.1-2-3 13, M4.AUX.3 4, M5.S.2 4, V5.S.1-2-3 4, V6.S.1-2-3 2; the
+       deck took 44 minutes
+   * - routing
+     - fail
+     - the router's 10,940 markers by rule, the largest M3 shorts (3,292),
+       M2 end-of-line keep-out (2,628), M3 spacing (1,291); 2,637 shorts
+
+Figures per class of violation in this run: setup -127.2 ps (1,135
+endpoints); hold -2.2 ps (4 endpoints at FF); slew 24 pins at SS, 64 at FF;
+capacitance none (worst 14.3 fF against 23.04 fF); port skew 52.7 ps; clock
+slew 5 pins at TT; DRC 59 errors in 6 rules; routing 10,940 markers; LVS 251
+shorts; IR 100.6% (VDD) and 132.1% (VSS); crossings none unlisted.
+
 Next pass
 ---------
 
