@@ -38,6 +38,9 @@ module hcu_tb;
     bit far_reset_now;
     int far_index;
     int far_reset_age;
+    // the unit's first reset has reached its registers (from a random start
+    // its ports are not judged before that)
+    bit dut_reset_acted;
 
     // senders toward the rx ports
     int credits [3][2];
@@ -110,6 +113,7 @@ module hcu_tb;
       far_reset_now = 1;
       far_index = -1;
       far_reset_age = 0;
+      dut_reset_acted = 0;
       for (int port = 0; port < 3; port++) begin
         send_idle_pct[port] = 0;
         last_vc[port] = 0;
@@ -274,7 +278,7 @@ module hcu_tb;
 
       // reset clears credits, buffers and the send queues
       if (far_reset_now) begin
-        if (credit_in != 2'b00 && far_reset_age > 1) begin
+        if (credit_in != 2'b00 && far_reset_age > 1 && dut_reset_acted) begin
           fail($sformatf("%s credit pulse while its sender is in reset", rx_name(port)));
         end
         for (int v = 0; v < 2; v++) begin
@@ -381,7 +385,7 @@ module hcu_tb;
 
       // reset clears the buffer and the credits
       if (far_reset_now) begin
-        if (valid === 1'b1 && far_reset_age > 1) begin
+        if (valid === 1'b1 && far_reset_age > 1 && dut_reset_acted) begin
           fail($sformatf("%s flit while its receiver is in reset", port_name(out)));
         end
         for (int i = 0; i < 4; i++) begin
@@ -820,6 +824,7 @@ module hcu_tb;
     core_sync1 <= rst_n;
     core_sync2 <= core_sync1;
     core_reset_edges = rst_n ? 0 : (core_reset_edges < RESET_EDGES ? core_reset_edges + 1 : core_reset_edges);
+    bench.dut_reset_acted = dut_seen_reset || core_reset_edges >= RESET_EDGES;
     far_sync1 <= far_rst_n;
     far_sync2 <= far_sync1;
 
@@ -885,6 +890,10 @@ module hcu_tb;
   logic req_last = 1'b0;
   logic [31:0] rdata_last = '0;
   int core_ready_reg_cycle = 0;
+  // edges of reg_clk seen with reg_rst_n low since it last fell; the first
+  // reset is judged only once it has reached the register side's
+  // flip-flops, as for the core
+  int unsigned reg_reset_edges = 0;
   realtime reg_edge_time = -1.0;
   realtime ack_rise_time = 0.0;
 
@@ -895,6 +904,7 @@ module hcu_tb;
     reg_reset_now = test_mode ? !reg_rst_n : !reg_sync2;
     reg_sync1 <= reg_rst_n;
     reg_sync2 <= reg_sync1;
+    reg_reset_edges = reg_rst_n ? 0 : (reg_reset_edges < RESET_EDGES ? reg_reset_edges + 1 : reg_reset_edges);
     if (!rst_n) core_ready_reg_cycle = reg_cycle + 2;
 
     // The master drops reg_req as soon as it sees reg_rst_n low, while the
@@ -904,7 +914,7 @@ module hcu_tb;
     else if (reg_reset_recent > 0) reg_reset_recent--;
     reg_pin_last = reg_rst_n;
 
-    if (reg_sampled_reset) begin
+    if (reg_sampled_reset && (reg_seen_reset || reg_reset_edges >= RESET_EDGES)) begin
       reg_seen_reset = 1;
       if (reg_ack !== 1'b0 || reg_rdata !== 32'd0) bench.fail("register port active while reg_rst_n is asserted");
     end else if (reg_seen_reset) begin
