@@ -71,3 +71,13 @@ at SS with 5% derates and 27 ps setup uncertainty, functional mode.
      - none at global route
      - 10,940 router markers
      - 33,062
+   * - R2
+     - Power grid, scan order and a rebuild from a clean checkout
+       (``r05_grid_and_rebuild.rst``)
+     - detailed routing, iteration 3 when the work was landed
+     - -86.2 (global route, estimated)
+     - -13.2
+     - +2.4 at global route
+     - none at global route
+     - 9,078 router markers after iteration 2
+     - 33,062

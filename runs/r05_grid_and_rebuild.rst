@@ -1,0 +1,127 @@
+Run R2: power grid, scan order and a rebuild from a clean checkout
+=================================================================
+
+Run R2 is ``make signoff SIGNOFF_FLAGS=--record`` in a new clone of commit
+d4749d9, with an empty ``build/``: synthesis to GDS, then the sign-off
+command with every check, the four-state check, the scan shift simulation,
+the measurements and the hand-off views. The bench fixes of commits be0ee1e
+and af88dd5 were pulled into the clone while placement ran; they change no
+input of a flow stage, so every stage's key is the one that commit af88dd5
+gives. The RTL is the frozen ``062daaa``.
+
+What changed from R1
+--------------------
+
+- **Power grid** (``flow/scripts/pdn.tcl``, ``flow/scripts/pdn_bridge.tcl``).
+  R1's drop analysis read 100.6% on VDD and 132.1% on VSS. The voltage map
+  of R1 showed two faults in the grid, not in the bumps: the M8 straps were
+  cut at both macro columns, so the channel between the columns and the M9
+  straps over the macros had no horizontal path above y = 90 um (0.35 V at
+  cells under the east column); and each rail under an M8 strap of its own
+  net was joined to the strap by one via stack at the middle of the row
+  (74 mV at the row ends). pdn_bridge.tcl joins the cut straps across the
+  columns and copies the rail stack to every M9 crossing of its net; the M8
+  straps are now 0.40 um wide and 2.7 um apart per net (0.16 um and
+  11.34 um in R1). In the floorplan of R2 it joined 202 straps, added 2,080
+  stacks and took out 2,240 via and landing shapes of the macro grid that
+  stood in the joined straps' way. The same drop analysis on R1's routed
+  cells with the new grid read 33.3 mV on VDD and 34.2 mV on VSS, worst at
+  the macros, and under 20 mV at every standard cell.
+- **Scan order** (``flow/scripts/scan_reorder.tcl``). The groups by leaf
+  clock net stay, in the order of their first member along the stitched
+  chain, but the members of a group now follow nearest first, each chain's
+  first and last flops stay where the stitch put them, and a hop longer
+  than 20 um gets a BUFx2 at its source. In R2 the scan wiring estimate over
+  the 17 chains is 151,913 um after the regrouping against 65,550 um as
+  stitched (the longest hop 189.9 um, 193.9 um as stitched). R1's order
+  of the same flops came to 208,476 um. 988 hops got a buffer.
+- **Detailed routing** runs to iteration 4 (1 in R1).
+- Not changed: synthesis, floorplan outline, placement, the clock tree and
+  its macro trunk. The tree is the same as R1's: 430.8 ps at the gated flops
+  and 438.7 ps at the free-running ones, macros at 287.3 ps on
+  ``delaynet_42_clk`` with +21.5 ps of macro-path slack.
+
+Flow
+----
+
+.. list-table:: Stage times and results of R2 (8 threads, 14 in detailed routing)
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synth
+     - 350 s
+     - as R1
+   * - floorplan
+     - 602 s (pdn_bridge.tcl 385 s of it)
+     - utilization 56.11%, core 148.608 x 222.480 um
+   * - place
+     - 1,564 s
+     - setup -38.7 ps after the placement repair
+   * - cts
+     - 963 s
+     - after repair setup -175.6 ps, TNS -28.6 ns, hold -38.4 ps (R1
+       -175.4 ps and -38.4 ps)
+   * - grt
+     - 3,669 s (repair 2,673 s of it)
+     - no overflow (M2 48.4%, M3 62.2%, M4 32.6%, M5 40.5%, M6 16.6%,
+       M7 5.6%), 1,262,062 um of wire (R1 1,311,380 um); after repair setup
+       -86.2 ps, TNS -13.2 ns, hold +2.4 ps (R1 -109.2 ps, -25.2 ns and
+       +2.1 ps)
+
+Hold repair inserted 17,523 buffers after the tree and 267 after global
+routing, 17,790 in all (R1: 15,478 and 3,801, 19,279 in all). Setup after
+global routing still ends at the clock gate of the tag matcher's occupied
+bits (``u_tag_match.u_occupied_gate.u_icg/ENA``), whose clock arrives about
+200 ps before its flip-flops' clock, as in R1.
+
+Detailed routing
+----------------
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 54488.    (iteration 0, 26:48)
+   [INFO DRT-0199]   Number of violations = 10613.    (iteration 1, 34:07)
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0      0    182      0     85      0
+   EOL                  0    502      0    150      0     47      0      5
+   Metal Spacing        2    118      0   1362      0     44      0     29
+   Recheck             25    637      0    536      0     85      0      5
+   Short                0    248      6   3185      3     24      0      1
+   eolKeepOut           0   2646      0    424      0    217      0     24
+   [INFO DRT-0199]   Number of violations = 9078.     (iteration 2, about 25 min)
+
+Each iteration reroutes most of the core, because the markers are spread
+over all of it, so iterations 2 to 4 take about as long as the first two
+and the five of ``flow/route.mk`` do not fit in the time that this session
+had left for a rebuild with its sign-off run. When the work was landed,
+iteration 3 was running; the run's finishing stage, its sign-off run, the
+four-state check, the scan shift, the measurements and the views had not
+started. R2 therefore has no routed database, GDS or sign-off figures, and
+the sign-off figures of record stay those of R1.
+
+Diagnosis of the M3 shorts
+--------------------------
+
+The M3 shorts are the largest class that the router does not remove (3,292
+in R1 after two iterations, 3,185 in R2 after two). In R1's routing report
+(``build/signoff/r1full/routing/violations.txt``), 3,217 of the 3,292 are
+between a signal and VDD or VSS, and their x positions fall on the M9 strap
+pitch: they are at the supply via stacks under the M9 straps, whose M3
+landings stand on the signal tracks. Each of the 14 M9 straps of a net
+carries a stack at every rail of its net, 0.54 um apart, and each stack has
+four cuts across (``-max_columns 4``), so its M3 landing is 0.37 um wide and
+covers several vertical M3 tracks: under each strap the M3 tracks are cut
+every 0.54 um. The next pass has to make the stacks cheaper for M3, with
+fewer cuts across or stacks at every other rail, judged at global and
+detailed routing before a full run.
+
+Not reached
+-----------
+
+Sign-off of R2, the hand-off views and the measurements on its final
+database, and with them the demonstration that ``make signoff`` goes from a
+clean checkout to a full sign-off run in one command: in R2 it went from an
+empty build folder through synthesis, floorplan, placement, the clock tree
+and global routing into detailed routing.
