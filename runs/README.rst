@@ -74,10 +74,10 @@ at SS with 5% derates and 27 ps setup uncertainty, functional mode.
    * - R2
      - Power grid, scan order and a rebuild from a clean checkout
        (``r05_grid_and_rebuild.rst``)
-     - detailed routing, iteration 3 when the work was landed
-     - -86.2 (global route, estimated)
-     - -13.2
-     - +2.4 at global route
+     - GDS after five detailed-routing iterations, full sign-off
+     - -105.4 (sign-off, extracted)
+     - -18.35
+     - -0.56 at FF (sign-off)
      - none at global route
-     - 9,078 router markers after iteration 2
+     - 83 router markers, no DRC error judged
      - 33,062
