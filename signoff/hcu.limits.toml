@@ -85,3 +85,9 @@ max = 0
 [[goal]]
 figure = "bench_repl_flits_per_kcycle"
 min = 1000
+
+# Outline fixed at RTL freeze: die 152.928 x 226.800 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 34685
