@@ -340,7 +340,9 @@ module hcu
   logic [1:0][FLIT_W-1:0]  rtr_taken_flit;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  hcu_ingress u_rtr_rx (
+  hcu_ingress #(
+    .FULL_HEAD(1'b1)
+  ) u_rtr_rx (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),

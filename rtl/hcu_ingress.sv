@@ -2,6 +2,10 @@
 
 module hcu_ingress
   import hcu_pkg::*;
+#(
+  // set where the consumer reads the full-width head instead of the header
+  parameter bit FULL_HEAD = 1'b0
+)
 (
   input  logic                        clk,
   input  logic                        rst,
@@ -22,6 +26,9 @@ module hcu_ingress
   localparam int COUNT_BITS = $clog2(FIFO_DEPTH + 1);
   localparam int TIMER_W = $clog2(CREDIT_DELAY + FIFO_DEPTH);
   localparam int TIMER_END = CREDIT_DELAY + FIFO_DEPTH - 1;
+  localparam int SLICES = 8;
+  localparam int SLICE_W = FLIT_W / SLICES;
+  localparam int HEADER_HALF = HDR_W / 2;
 
   // port register
   logic              port_valid;
@@ -104,19 +111,7 @@ module hcu_ingress
     // register.
     assign head_valid[vc] = !head_select[FIFO_DEPTH] || write;
 
-    always_comb begin
-      head_flit[vc] = {FLIT_W{head_select[FIFO_DEPTH]}} & port_flit;
-      for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
-        head_flit[vc] = head_flit[vc] | ({FLIT_W{head_select[entry]}} & storage[entry]);
-      end
-    end
-
     assign taken_flit[vc] = storage[taken_ptr];
-
-    // head header
-    // Stage A reads a registered copy of the buffered head's header, so its
-    // tag compare does not wait for the full-width head multiplexer.
-    assign head_header[vc] = head_select[FIFO_DEPTH] ? port_flit[HDR_W-1:0] : fifo_header;
 
     // storage entries
     for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_entry
@@ -163,6 +158,64 @@ module hcu_ingress
     assign after_header = storage[read_ptr_pop][HDR_W-1:0];
     assign header_stay = (count == '0) ? port_flit[HDR_W-1:0] : fifo_header;
     assign header_pop = (count == COUNT_BITS'(1)) ? port_flit[HDR_W-1:0] : after_header;
+
+    // next head select
+    logic [FIFO_DEPTH:0] select_next;
+
+    assign select_next = rst ? (FIFO_DEPTH + 1)'(1) << FIFO_DEPTH : head_pop[vc] ? select_pop : select_stay;
+
+    // The select copies below load on the pointer clock exactly as
+    // head_select does. The keep attribute, which synthesis carries to the
+    // flops, stops them being merged back into head_select.
+    if (FULL_HEAD) begin : g_full_head
+      (* keep *) logic [SLICES-1:0][FIFO_DEPTH:0] flit_select;
+
+      // copy the select per slice of the flit
+      for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+        logic [SLICE_W-1:0] slice_flit;
+
+        always_ff @(posedge pointer_clk) begin
+          flit_select[slice] <= select_next;
+        end
+
+        always_comb begin
+          slice_flit = {SLICE_W{flit_select[slice][FIFO_DEPTH]}} & port_flit[slice*SLICE_W +: SLICE_W];
+          for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
+            slice_flit = slice_flit | ({SLICE_W{flit_select[slice][entry]}} & storage[entry][slice*SLICE_W +: SLICE_W]);
+          end
+        end
+
+        assign head_flit[vc][slice*SLICE_W +: SLICE_W] = slice_flit;
+      end
+
+      assign head_header[vc] = head_select[FIFO_DEPTH] ? port_flit[HDR_W-1:0] : fifo_header;
+
+      // check the copies
+      assert property (@(posedge clk) disable iff (rst) flit_select == {SLICES{head_select}});
+    end else begin : g_header_head
+      // Stage A reads a registered copy of the buffered head's header, so its
+      // tag compare does not wait for the full-width head multiplexer.
+      (* keep *) logic [1:0] header_select;
+
+      // copy the port register select per header half
+      for (genvar half = 0; half < 2; half++) begin : g_half
+        always_ff @(posedge pointer_clk) begin
+          header_select[half] <= select_next[FIFO_DEPTH];
+        end
+
+        assign head_header[vc][half*HEADER_HALF +: HEADER_HALF] = header_select[half] ? port_flit[half*HEADER_HALF +: HEADER_HALF] : fifo_header[half*HEADER_HALF +: HEADER_HALF];
+      end
+
+      always_comb begin
+        head_flit[vc] = {FLIT_W{head_select[FIFO_DEPTH]}} & port_flit;
+        for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
+          head_flit[vc] = head_flit[vc] | ({FLIT_W{head_select[entry]}} & storage[entry]);
+        end
+      end
+
+      // check the copies
+      assert property (@(posedge clk) disable iff (rst) header_select == {2{head_select[FIFO_DEPTH]}});
+    end
 
     // pointers and count
     // The gate is open whenever a pop is possible, so head_pop stays out of

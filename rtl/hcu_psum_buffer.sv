@@ -41,14 +41,25 @@ module hcu_psum_buffer
 
   // read data to the lanes
   if (PASSES > 1) begin : g_halves
-    logic data_half;
+    logic [LANES*VALUE_W-1:0] lower_data;
+    logic [LANES*VALUE_W-1:0] upper_data;
+
+    assign lower_data = macro_data[HALF_MACROS-1:0];
+    assign upper_data = macro_data[MACROS-1:HALF_MACROS];
 
     // remember which half the data belongs to
-    always_ff @(posedge clk) begin
-      data_half <= read_half;
-    end
+    // Each lane has its own copy of the half flop, so that no select drives
+    // more than one lane's 32 mux bits. The keep attribute stops synthesis
+    // from merging the copies, which share their input and clock.
+    (* keep *) logic [LANES-1:0] data_half;
 
-    assign read_data = data_half ? macro_data[MACROS-1:HALF_MACROS] : macro_data[HALF_MACROS-1:0];
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      always_ff @(posedge clk) begin
+        data_half[lane] <= read_half;
+      end
+
+      assign read_data[lane*VALUE_W +: VALUE_W] = data_half[lane] ? upper_data[lane*VALUE_W +: VALUE_W] : lower_data[lane*VALUE_W +: VALUE_W];
+    end
   end else begin : g_whole
     assign read_data = macro_data;
   end

@@ -8,6 +8,11 @@ lappend abc_args -dont_use *_ASAP7_75t_SL
 
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
+
+# Keep the flops behind every kept wire. Duplicated registers share their
+# input and clock, and opt_merge folds them back into one unless the flop
+# itself carries the attribute, whatever the wire has.
+setattr -set keep 1 w:* a:keep %i {%ci1:+[Q]} t:\$*dff* %i
 design -save elaborated
 
 # Map a hierarchical copy to count cells per unit. The frontend gives each
