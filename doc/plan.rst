@@ -369,16 +369,63 @@ domain.
 The clock enters on the north edge between the macro columns, at the north
 end of the lane channel. Clock gates (``hcu_clock_gate``, an ``ICGx1`` with
 ``SE`` on ``scan_en``) sit on each FIFO entry, pipeline stage, table entry and
-register group. The tree builder balances the gated branches against the
-free-running flip-flops with a delay chain at the root. The macros are taken
-off the clock net before the tree is built, because the tree builder would
-give them a tree of their own. Afterwards each macro's clock pins get a buffer
-of their own at the pins (R11), fed by one trunk buffer at the centre of the
-macro columns. The trunk hangs on the net of the free-running path that gives
-the best slack into and out of the macros, which clocks them about 140 ps
-ahead of the flip-flops: the read path into the lane sums gains that time and
-the write paths can spare it. ``flow/scripts/cts_finish.tcl`` tries the nets
-in turn and reports each.
+register group. The macros are taken off the clock net before the tree is
+built, because the tree builder would give them a tree of their own.
+Afterwards each macro's clock pins get a buffer of their own at the pins
+(R11), fed by one trunk buffer at the centre of the macro columns. The trunk
+hangs on the net of the free-running path that gives the best slack into and
+out of the macros. ``flow/scripts/cts_finish.tcl`` tries the nets in turn
+and reports each.
+
+Clock tree
+~~~~~~~~~~
+
+The tree has one level of clock gates or leaf buffers above every
+flip-flop, and the tree builder balances only the level above them.
+``flow/scripts/cts_prepare.tcl`` clones each clock gate by location before
+the tree is built. A clone drives at most 32 flip-flops spread over at most
+45 um (width plus height), and it is placed at the middle of its group. The
+131 gates of the RTL become about 1,930 clones, since the 544 flip-flops of a
+FIFO entry are interleaved with the other entries over a wide area. The
+free-running flip-flops are grouped in the same way, and each group hangs
+on a ``BUFx4`` leaf buffer, so that they are reached through one cell like
+the gated ones and need no delay chain. The tree is then built on the
+``clk`` and ``reg_clk`` port nets only, with ``BUFx16f`` and ``BUFx24``
+buffers and 16 sinks to a cluster.
+
+The targets at SS, reported after the tree and after global routing by
+``flow/scripts/clock_report.tcl``, are derived as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Reason
+   * - Insertion delay at the flip-flops
+     - at most 350 ps
+     - Each picosecond of latency adds 5% OCV to every path. R2's stock tree
+       had 430 ps, and a gated branch 150 to 250 ps below its gate.
+   * - Lead of a gate's clock pin over its flip-flops
+     - at most 60 ps
+     - The enable path of a gate loses this lead. 60 ps is about one gate
+       delay at SS, which the gate itself costs.
+   * - Port registers
+     - within 44.45 ps of the mean
+     - The specification's bar, 5% of the period.
+   * - Clock-pin slew
+     - at most 60 ps at TT
+     - The specification's bar. The flow runs at SS and FF, so the report
+       counts pins over 60 ps at SS, which bounds TT from above.
+
+A gate clone of 32 flip-flops in a 45 um span loads its output with about
+16 fF of pins and 20 to 30 fF of wire, so clones of more than 8 flip-flops
+are ``ICGx8DC`` and the rest ``ICGx3``. On R2's placed database this tree gave
+338 ps of insertion at SS, no gate more than 55.4 ps ahead of its flops,
+the free-running flip-flops within 4 ps of the gated ones, and no
+flip-flop clock pin over 60 ps at TT. The macros' clock pins read 70 ps
+there behind ``BUFx8`` buffers, which are ``BUFx16f`` since (run R4 records
+the flow's figures).
 
 Once the block is routed, a timing ECO (``flow/scripts/eco.tcl``, the flow
 stage ``eco``) works on the routed database with its own extraction, read at
@@ -606,11 +653,19 @@ a change that would move the outline fails the check.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at the commit that last changed ``rtl/`` (062daaa, the stage A
-restructure). From freeze on, an RTL change needs a reason from a report, a
+The RTL was frozen at 062daaa (the stage A restructure). From freeze on, an RTL change needs a reason from a report, a
 review finding or a failing test, and the reason goes into the commit and into
 the run record in ``runs/``. Coverage of lines and branches joined CI at
 freeze, beside the bench and the mutants.
+
+The one change since freeze duplicates two high-fanout registers, after
+the paths of run R2 (run R4). The half select of the partial-sum buffer,
+which drove the 512 read multiplexer bits of all lanes and started R2's
+worst path (-105.4 ps), has a copy for each lane. The head select of the
+router receiver, which drives the 544-bit head multiplexer, has a copy for
+each eighth of the flit, and the link and node receivers copy its port
+entry bit for each half of the header. Each set of copies is asserted
+equal to the original, and the synthesis script keeps them apart.
 
 Macros
 ~~~~~~
@@ -797,37 +852,105 @@ Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Signals route on M1 to M7. The grid has the cells' M1 and M2 rails and straps
-on M8 and M9 only, joined by via stacks. The M9 straps are 1.6 um wide, 10.8 um
-apart per net, vertical, and aligned to the macro columns; via stacks from M9
-reach the macros' M4 supply pins. The M8 straps are horizontal, 0.40 um wide,
-each centred on a rail of its own net, 2.7 um apart per net with the two nets
-1.35 um apart. A rail under no M8 strap is joined to each M9 strap of its net
-that crosses it; a rail under an M8 strap is joined to the strap at each of
-those crossings.
+on M8 and M9 only, joined by via stacks. The M9 straps are vertical, 1.6 um
+wide and 10.8 um apart per net, and they are aligned to the macro columns so
+that a strap of each net crosses the M4 supply pins of every macro. The M8
+straps are horizontal and 0.40 um wide, each centred on a rail of its own
+net, 2.7 um apart per net with the two nets 1.35 um apart. Where no M9 strap
+stands over it, an M8 strap is widened to 0.84 um, which leaves 0.51 um to
+the other net.
 
-pdngen cuts the M8 straps at both macro columns, because the macros' own grid
-passes through M8 on its way to M9. Run R1 lost the channel between the
-columns and the macros' supply that way (a drop of 100.6% on VDD and 132.1%
-on VSS), and also joined each rail under an M8 strap at one point only
-(74 mV at the ends of those rows). ``flow/scripts/pdn_bridge.tcl`` runs after
-pdngen: it joins each cut strap across the column, takes out the macro stacks
-that stand in the way of a joined strap (about half of them), and copies the
-rail's stack to every crossing. With that grid and the wider, denser M8
-straps, the same analysis on R1's routed cells read 33.3 mV on VDD and
-34.2 mV on VSS at the macros and under 20 mV at every standard cell; the
-figure of the run that is built with the grid is in ``runs/``.
+A rail is joined to each M9 strap of its net that crosses it by a stack with
+one cut at each via level, and a rail under an M8 strap of its own net is
+joined to that strap at the same crossings. The stacks stand on every rail
+of the net, 0.54 um apart, so their M3 landings cut the vertical M3 tracks
+along the whole length of each strap. A single cut keeps that to 2 tracks a
+strap. Run R2 had four cuts across, which took 12 tracks a strap, and most
+of its M3 shorts and spacing markers were at those stacks.
+
+The macro grid joins the M4 supply pins of each macro to the M9 straps above
+it with four-cut stacks. pdngen cuts the M8 straps at both macro columns,
+because the macros' own grid passes through M8 on its way to M9. Run R1 lost
+the channel between the columns and the macros' supply that way.
+``flow/scripts/pdn_bridge.tcl`` runs after pdngen and makes the following
+changes:
+
+* It joins each cut M8 strap across the column, takes out the macro stacks
+  that stand in the way of a joined strap, and copies the rail stack under
+  an M8 strap to every crossing of the row with an M9 strap of its net.
+* It adds a 0.4 um M9 strap of each net 0.7 um either side of each macro's
+  middle, with a copy of every pin stack of that net. The drop analysis feeds
+  each macro pin from its middle, and the column straps are 2.7 um away.
+* It replaces the single V5 cut of every macro stack by four cuts at
+  0.114 um pitch, because the kit's ``M6_M5`` via rule makes one cut.
+* It widens the M8 straps between the M9 straps, as described above.
 
 Static IR drop is analysed with the supply entering at bump points on the M9
 straps rather than over all straps. Each rail is fed from a 50 um grid of
 bumps centred on the die, with the VSS bumps 25 um east of the VDD bumps, so
 each row alternates VDD and VSS at 25 um. Each bump is a 16 um pad and feeds
 every M9 strap of its net under the pad, at the pad's centre and 6 um above
-and below it. On the current outline that gives 15 bumps and 75 feed points
+and below it. On the current outline that gives 15 bumps and 84 feed points
 per rail. ``make bumps`` writes the points from the floorplan database into
 ``signoff/hcu_bumps.toml``, which the sign-off configuration includes. Each
 macro is counted at 2.5 mW. The limit is 3% of the supply on each rail,
 measured from the bump points. The drop of the chip grid and package above
 the bumps comes on top and is budgeted at chip level.
+
+The sign-off check accepts only a routed database, so a grid change is
+judged first on a copy of the placed database with the grid rebuilt. The
+copy has no wire capacitance and no clock tree (72.1 mW against 96.1 mW in
+R2), so it reads low. R2's grid read 3.31% and 3.40% on its copy and 4.75%
+and 4.88% routed, about 1.4 times as much. At that ratio the grid of the
+flow would read about 2.4 to 2.5% on each rail when routed. The table gives
+the worst macro of each rail, the worst standard cell, and the vertical M3
+tracks that the rail stacks cut under each of the 28 full-height M9 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Database
+     - VDD
+     - VSS
+     - Cells, VDD and VSS
+     - M3 tracks a strap
+   * - R2 as built
+     - R2 routed
+     - 4.75%
+     - 4.88%
+     - under 3%
+     - 12
+   * - R2 as built
+     - placed copy
+     - 3.31%
+     - 3.40%
+     - 1.42%, 1.53%
+     - 12
+   * - Macro changes, four-cut rail stacks
+     - placed copy
+     - 1.67%
+     - 1.73%
+     - 1.19%, 1.25%
+     - 12
+   * - Macro changes, two-cut rail stacks
+     - placed copy
+     - 1.67%
+     - 1.74%
+     - 1.25%, 1.37%
+     - 5
+   * - Macro changes, one-cut rail stacks (flow)
+     - placed copy
+     - 1.67%
+     - 1.71%
+     - 1.33%, 1.54%
+     - 2
+
+Global routing of the placed copy has no overflow with either stack. With
+one cut, M3 has 1,162,543 routing resources after the flow's 25% adjustment
+against 1,079,768 with four cuts, and the M3 usage falls from 46.4% to
+44.6%. The grid of the flow has not yet been through a routed run, so its
+sign-off figure is not known.
 
 Timing budgets
 --------------

@@ -140,6 +140,12 @@ check-floorplan-case:
 	fi; \
 	echo "check-floorplan-case: PASS, every planted fault was reported"
 
+# Hold buffers by class on a database (HOLD_ODB=...)
+HOLD_ODB ?= $(FLOW_RESULTS)/5_1_grt.odb
+.PHONY: hold-buffers
+hold-buffers:
+	cd $(FLOW_ROOT) && HCU_HOLD_ODB=$(HOLD_ODB) openroad -no_init -threads 1 -exit flow/scripts/hold_buffers.tcl
+
 # Bump feed points for the drop analysis, from the floorplan database
 .PHONY: bumps
 bumps: floorplan
@@ -149,13 +155,13 @@ bumps: floorplan
 # Layout picture and global-route congestion map of the routed block, for
 # the run record
 FLOW_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
-FLOW_PICTURE_LEFS = $(FLOW_LEF_DIR)/asap7_tech_1x_201209.lef $(FLOW_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(FLOW_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(FLOW_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
-  $(FLOW_LEF_DIR)/fakeregfile_128x64.lef
+FLOW_PICTURE_LEFS = $(FLOW_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(FLOW_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(FLOW_LEF_DIR)/fakeregfile_128x64.lef
 PICTURE_DIR ?= $(FLOW_REPORTS)
 
 .PHONY: pictures
 pictures: finish
+	cd $(FLOW_ROOT) && mkdir -p $(PICTURE_DIR)
 	cd $(FLOW_ROOT) && klayout -zz -r flow/scripts/layout_picture.py -rd def_file=$(FLOW_RESULTS)/6_final.def \
 	  -rd png=$(PICTURE_DIR)/layout.png -rd lefs="$(FLOW_PICTURE_LEFS)"
 	cd $(FLOW_ROOT) && HCU_MAP_ODB=$(FLOW_RESULTS)/5_1_grt.odb HCU_MAP_CSV=$(FLOW_REPORTS)/congestion_map.csv \

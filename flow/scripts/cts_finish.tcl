@@ -103,7 +103,7 @@ puts [format "cts_finish: clk latency at SS, %d gated flops %.1f ps, %d free-run
 # Build the macro trunk: one buffer at the centre of the macros' clock pins,
 # and one buffer at each macro's pins (R11)
 set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-set macro_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set macro_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set macros {}
 foreach entry $::hcu_macro_clocks {
   lassign $entry name pin net
@@ -221,14 +221,14 @@ report_checks -path_delay max -from $macro_pins -format full_clock_expanded -dig
 report_checks -path_delay max -to $macro_pins -format full_clock_expanded -digits 1
 report_checks -path_delay min -to $macro_pins -format full_clock_expanded -digits 1
 sta::redirect_file_end
+source [file join [file dirname [info script]] clock_report.tcl]
+clock_report tree
 puts "cts_finish: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair setup and hold at both corners, then legalize. Setup repair is
-# held to 200 moves, because beyond them it ran for half an hour without
-# moving the worst endpoint.
-repair_timing_helper -setup -max_iterations 200
+# Repair setup and hold at both corners, then legalize
+repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement
 estimate_parasitics -placement

@@ -7,13 +7,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
-# Repair setup, then hold at both corners. Setup repair is held to 100
-# moves, because the repair after the tree has taken the large steps.
+# Repair setup, then hold at both corners
 estimate_parasitics -global_routing
 puts "grt_repair: before timing repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_timing_helper -setup -max_iterations 100
+repair_timing_helper -setup
 repair_timing_helper -hold
 global_route -start_incremental
 detailed_placement
@@ -21,6 +20,8 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 # Report the result and keep the guides of the final routes
 estimate_parasitics -global_routing
+source [file join [file dirname [info script]] clock_report.tcl]
+clock_report "global route"
 puts "grt_repair: after timing repair"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1

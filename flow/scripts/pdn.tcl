@@ -56,12 +56,15 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {5 * 0.27 - 
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset $strap_offset
 
-# Join the rails to M9 by via stacks. A stack is limited to four cuts across
-# so that it blocks few M3 to M7 tracks, and every cut layer is held at
-# 0.114 um pitch because the stock arrays break the V6 and V8 spacing rules.
+# Join the rails to M9 by via stacks of one cut at each level. A stack stands
+# on every rail of its net under each M9 strap, 0.54 um apart, and its M3
+# landing cuts the vertical M3 tracks there. Four cuts across covered 12
+# tracks a strap and left most of run R2's M3 markers, and one cut covers 2.
+# The other arrays are held at 0.114 um cut pitch because the stock arrays
+# break the V6 and V8 spacing rules.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M8} -max_columns 4 -cut_pitch {0.114 0.114}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 4 -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M2 M8} -max_columns 1 -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 1 -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # macro grid: M4 supply pins to the M9 straps above them

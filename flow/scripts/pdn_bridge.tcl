@@ -1,4 +1,4 @@
-# HCU power grid: M8 straps across the macro columns
+# HCU power grid: steps after pdngen
 #
 # pdngen cuts every core-grid layer that a macro grid uses inside the macro
 # and its halo. The macro grid joins the M4 supply pins to M9 through M8, so
@@ -156,7 +156,7 @@ if {$bridges == 0} { utl::error FLW 932 "pdn_bridge: no M8 strap was cut, so the
 #
 # A rail that runs under an M8 strap of its own net gets no M2 to M9 stack,
 # because the strap lies in the way, and pdngen joins the rail to the strap
-# by a single stack of four cuts at the middle of their overlap. Run R1 read
+# by a single stack at the middle of their overlap. Run R1 read
 # up to 74 mV at the ends of such rows. The stack is copied to every
 # crossing of the row with an M9 strap of the same net, where the strap
 # already has its M8 to M9 via, so that the row is fed like every other
@@ -256,3 +256,211 @@ foreach net $nets {
 }
 puts "pdn_bridge: $stacks M2 to M8 stacks added under the M8 straps"
 if {$stacks == 0} { utl::error FLW 934 "pdn_bridge: no stack was added under the M8 straps" }
+
+# Straps over the middle of each macro
+#
+# The drop analysis feeds each macro pin from its middle, so a pin's current
+# crosses 2.7 um of M4 to the column strap of its net, a quarter of the drop
+# at the macros. Each macro gets a 0.4 um M9 strap of each net 0.7 um either
+# side of its middle, 1.0 um from the column straps, each net on the side of
+# its own column strap. Every pin stack at the column strap is copied to the
+# new strap of its net, with a narrow V8 on top, and the joined M8 straps get
+# a via at each crossing with a new strap of their net.
+
+set narrow_width 400
+set narrow_offset 700
+
+proc pdn_bridge_narrow_via {name m8_length m8_height m9_height rows} {
+  global block tech narrow_width
+  set via [$block findVia $name]
+  if {$via ne "NULL"} { return $via }
+  set via [odb::dbVia_create $block $name]
+  set m8_half [expr {$m8_length / 2}]
+  set half [expr {$narrow_width / 2}]
+  odb::dbBox_create $via [$tech findLayer M8] -$m8_half [expr {-$m8_height / 2}] $m8_half [expr {$m8_height / 2}]
+  odb::dbBox_create $via [$tech findLayer M9] -$half [expr {-$m9_height / 2}] $half [expr {$m9_height / 2}]
+  foreach x {-114 0 114} {
+    foreach y $rows {
+      odb::dbBox_create $via [$tech findLayer V8] [expr {$x - 20}] [expr {$y - 20}] [expr {$x + 20}] [expr {$y + 20}]
+    }
+  }
+  return $via
+}
+set narrow_crossing [pdn_bridge_narrow_via hcu_via89_narrow_strap $narrow_width $strap_height $strap_height {-114 0 114}]
+
+# Keep the stack's M8 box as long as the landing that pdngen draws (0.396 um).
+# At 0.40 um a 40 nm wide M8 shape falls under the deck's M8.W.3 rule, which
+# pdngen's own landings do not fire.
+set narrow_top [pdn_bridge_narrow_via hcu_via89_narrow_stack 396 40 80 {0}]
+
+set narrow 0
+set copied 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set outline [$inst getBBox]
+  set middle [expr {([$outline xMin] + [$outline xMax]) / 2}]
+  # the column straps over this macro
+  set column {}
+  foreach net $nets {
+    foreach strap [pdn_bridge_shapes $net $m9] {
+      lassign $strap sx0 sy0 sx1 sy1 swire
+      if {$sx0 < [$outline xMin] || $sx1 > [$outline xMax] || $sy0 > [$outline yMin] || $sy1 < [$outline yMax]} continue
+      lappend column [list [expr {($sx0 + $sx1) / 2}] $net $swire $sx0 $sx1]
+    }
+  }
+  if {[llength $column] != 2} {
+    utl::error FLW 937 "pdn_bridge: [$inst getName] has [llength $column] column straps over it, not one of each net"
+  }
+  set column [lsort -integer -index 0 $column]
+  foreach side {-1 1} entry [list [lindex $column 0] [lindex $column 1]] {
+    lassign $entry source net swire sx0 sx1
+    set x [expr {$middle + $side * $narrow_offset}]
+    set x0 [expr {$x - $narrow_width / 2}]
+    set x1 [expr {$x + $narrow_width / 2}]
+    if {($side < 0 && $x0 - $sx1 < $micron) || ($side > 0 && $sx0 - $x1 < $micron)} {
+      utl::error FLW 938 "pdn_bridge: a strap over the middle of [$inst getName] would stand less than 1 um from its column strap"
+    }
+    odb::dbSBox_create $swire $m9 $x0 [$outline yMin] $x1 [$outline yMax] STRIPE
+    incr narrow
+    # vias from the joined M8 straps of the net
+    foreach shape [pdn_bridge_shapes $net $m8] {
+      lassign $shape mx0 my0 mx1 my1 mwire
+      if {$my1 - $my0 != $strap_height || $mx0 > $x0 || $mx1 < $x1} continue
+      if {$my0 < [$outline yMin] || $my1 > [$outline yMax]} continue
+      odb::dbSBox_create $mwire $narrow_crossing $x [expr {($my0 + $my1) / 2}] STRIPE
+    }
+    # copies of the pin stacks at the column strap
+    foreach owire [$net getSWires] {
+      set shapes {}
+      foreach sbox [$owire getWires] {
+        set cx [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+        set cy [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+        if {abs($cx - $source) > 300} continue
+        if {$cy < [$outline yMin] || $cy > [$outline yMax]} continue
+        if {[$sbox isVia]} {
+          set via [$sbox getBlockVia]
+          if {$via eq "NULL"} continue
+          set bottom [[$via getBottomLayer] getName]
+          if {$bottom eq "M8"} {
+            # the stack's own V8, not a strap crossing
+            if {[$sbox yMax] - [$sbox yMin] < $strap_height / 2} {
+              lappend shapes [list via $narrow_top $cy [$sbox getWireShapeType]]
+            }
+          } elseif {[lsearch {M4 M5 M6 M7} $bottom] >= 0} {
+            lappend shapes [list via $via $cy [$sbox getWireShapeType]]
+          }
+        } elseif {[$sbox xMax] - [$sbox xMin] < $micron && [lsearch {M5 M6 M7 M8} [[$sbox getTechLayer] getName]] >= 0} {
+          lappend shapes [list wire [$sbox getTechLayer] [expr {[$sbox xMin] - $source}] [$sbox yMin] \
+            [expr {[$sbox xMax] - $source}] [$sbox yMax] [$sbox getWireShapeType]]
+        }
+      }
+      foreach shape $shapes {
+        if {[lindex $shape 0] eq "via"} {
+          lassign $shape kind via cy type
+          odb::dbSBox_create $owire $via $x $cy $type
+          incr copied [expr {$via eq $narrow_top}]
+        } else {
+          lassign $shape kind layer dx0 wy0 dx1 wy1 type
+          odb::dbSBox_create $owire $layer [expr {$x + $dx0}] $wy0 [expr {$x + $dx1}] $wy1 $type
+        }
+      }
+    }
+  }
+}
+puts "pdn_bridge: $narrow M9 straps over the middle of the macros, $copied pin stacks copied to them"
+if {$copied == 0} { utl::error FLW 939 "pdn_bridge: no pin stack was copied to the straps over the macros" }
+
+# Macro stacks: four V5 cuts
+#
+# The kit's M6_M5 via rule allows one V5 cut, so each stack that pdngen
+# builds has a single cut of 11.8 ohm at V5 against four cuts at every other
+# level. Over the macros each such V5 is replaced by four cuts at the stack
+# pitch of 0.114 um, on an M5 landing with 11 nm of M5 round every cut and
+# an M6 landing as tall as the cuts.
+
+set via5 [odb::dbVia_create $block hcu_via56_4x1]
+odb::dbBox_create $via5 [$tech findLayer M5] -194 -27 194 27
+odb::dbBox_create $via5 [$tech findLayer M6] -198 -16 198 16
+foreach x {-171 -57 57 171} {
+  odb::dbBox_create $via5 [$tech findLayer V5] [expr {$x - 12}] -16 [expr {$x + 12}] 16
+}
+set outlines {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend outlines [$inst getBBox] }
+}
+set swapped 0
+foreach net $nets {
+  foreach swire [$net getSWires] {
+    set single {}
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} continue
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M5"} continue
+      set cuts 0
+      foreach box [$via getBoxes] { incr cuts [expr {[[$box getTechLayer] getType] eq "CUT"}] }
+      if {$cuts != 1} continue
+      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+      foreach outline $outlines {
+        if {$x >= [$outline xMin] && $x <= [$outline xMax] && $y >= [$outline yMin] && $y <= [$outline yMax]} {
+          lappend single [list $sbox $x $y [$sbox getWireShapeType]]
+          break
+        }
+      }
+    }
+    foreach entry $single {
+      lassign $entry sbox x y type
+      odb::dbSBox_destroy $sbox
+      odb::dbSBox_create $swire $via5 $x $y $type
+      incr swapped
+    }
+  }
+}
+puts "pdn_bridge: $swapped single-cut V5 vias over the macros replaced by four cuts"
+if {$swapped == 0} { utl::error FLW 936 "pdn_bridge: no single-cut V5 found over the macros" }
+
+# Wider M8 between the M9 straps
+#
+# Where no M9 strap stands over it, an M8 strap carries no via and no stack
+# landing, so it is widened there from 0.40 to 0.84 um, which leaves 0.51 um
+# to the other net's strap (0.5 um for M8 wider than 0.5 um). The wide part
+# stops 0.3 um short of every M9 strap, whose stacks land on M8 within
+# 0.2 um of the strap's centre line. This halves the resistance of the
+# horizontal path from the bump-fed straps to the macro columns, where each
+# column has one net without a bump above it.
+
+set wide_height 840
+set keep_out 300
+set footprints {}
+foreach net $nets {
+  foreach strap [pdn_bridge_shapes $net $m9] {
+    lassign $strap sx0 sy0 sx1 sy1
+    lappend footprints [list [expr {$sx0 - $keep_out}] $sy0 [expr {$sx1 + $keep_out}] $sy1]
+  }
+}
+set widened 0
+foreach net $nets {
+  foreach shape [pdn_bridge_shapes $net $m8] {
+    lassign $shape x0 y0 x1 y1 swire
+    if {$y1 - $y0 != $strap_height || $x1 - $x0 < 2 * $micron} continue
+    set cy [expr {($y0 + $y1) / 2}]
+    set wy0 [expr {$cy - $wide_height / 2}]
+    set wy1 [expr {$cy + $wide_height / 2}]
+    set stops {}
+    foreach footprint $footprints {
+      lassign $footprint fx0 fy0 fx1 fy1
+      if {$fy0 > $wy1 || $fy1 < $wy0 || $fx1 < $x0 || $fx0 > $x1} continue
+      lappend stops [list $fx0 $fx1]
+    }
+    set x $x0
+    foreach stop [concat [lsort -integer -index 0 $stops] [list [list $x1 $x1]]] {
+      lassign $stop fx0 fx1
+      if {$fx0 - $x >= $micron / 2} {
+        odb::dbSBox_create $swire $m8 $x $wy0 $fx0 $wy1 STRIPE
+        incr widened
+      }
+      if {$fx1 > $x} { set x $fx1 }
+    }
+  }
+}
+puts "pdn_bridge: $widened M8 pieces widened to [expr {$wide_height / double($micron)}] um between the M9 straps"
