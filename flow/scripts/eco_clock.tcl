@@ -19,12 +19,12 @@ proc clock_flop {master} {
   regexp {^(SDFH|DFFH)} [$master getName]
 }
 
-# Return the first instance above a clock net that is not a buffer: the
-# clock gate or, for the free-running branch, the empty string
+# Return the clock gate above a clock net, without the suffix of its
+# clone, or the clock port for a free-running branch
 proc clock_branch {net} {
   while {1} {
     if {[llength [$net getBTerms]]} {
-      return ""
+      return "port [[lindex [$net getBTerms] 0] getName]"
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -32,7 +32,7 @@ proc clock_branch {net} {
     }
     set inst [$driver getInst]
     if {![regexp {^BUF} [[$inst getMaster] getName]]} {
-      return [$inst getName]
+      return [regsub {_clone_[0-9]+$} [$inst getName] {}]
     }
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal]} {
@@ -118,7 +118,7 @@ set free_root ""
 foreach inst [$block getInsts] {
   if {![clock_flop [$inst getMaster]]} continue
   set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL" || [clock_branch $net] ne ""} continue
+  if {$net eq "NULL" || [clock_branch $net] ne "port clk"} continue
   while {![llength [$net getBTerms]]} {
     set driver [[$net getFirstOutput] getInst]
     set above [[buffer_input $driver] getNet]
@@ -131,52 +131,55 @@ foreach inst [$block getInsts] {
   }
   break
 }
+# The planned tree hangs the free-running flops on leaf buffers at the
+# gates' level and has no delay chain, so there is nothing to leave out.
 if {$free_root eq ""} {
-  utl::error FLW 982 "eco_clock: no clock buffer below the delay chain"
-}
-set root_input [buffer_input $free_root]
-set chain_nets [list [$root_input getNet]]
-while {[llength $chain_nets] < 4} {
-  set driver [[lindex $chain_nets end] getFirstOutput]
-  if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} break
-  lappend chain_nets [[buffer_input [$driver getInst]] getNet]
-}
-set bypass_slack {}
-for {set skipped 0} {$skipped < [llength $chain_nets]} {incr skipped} {
-  $root_input disconnect
-  $root_input connect [lindex $chain_nets $skipped]
-  set slack [expr {[sta::worst_slack_cmd max] * 1e12}]
-  set total [expr {[sta::total_negative_slack_cmd max] * 1e9}]
-  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-  puts [format "eco_clock: %s on %s, %d delay buffers left out: setup %.1f ps, %.2f ns, hold %.1f ps" \
-    [$free_root getName] [[lindex $chain_nets $skipped] getName] $skipped $slack $total $hold]
-  dict set bypass_slack $skipped [list $slack $total]
-}
-# Leave out more buffers only for over 1 ps of worst slack, since each one
-# also moves the free-running port registers away from the mean and costs
-# hold
-set best_skipped 0
-dict for {skipped figures} $bypass_slack {
-  lassign $figures slack total
-  lassign [dict get $bypass_slack $best_skipped] best_slack best_total
-  if {$slack > $best_slack + 1} {
-    set best_skipped $skipped
+  puts "eco_clock: no delay chain above the free-running flip-flops, none left out"
+} else {
+  set root_input [buffer_input $free_root]
+  set chain_nets [list [$root_input getNet]]
+  while {[llength $chain_nets] < 4} {
+    set driver [[lindex $chain_nets end] getFirstOutput]
+    if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} break
+    lappend chain_nets [[buffer_input [$driver getInst]] getNet]
   }
-}
-$root_input disconnect
-$root_input connect [lindex $chain_nets $best_skipped]
+  set bypass_slack {}
+  for {set skipped 0} {$skipped < [llength $chain_nets]} {incr skipped} {
+    $root_input disconnect
+    $root_input connect [lindex $chain_nets $skipped]
+    set slack [expr {[sta::worst_slack_cmd max] * 1e12}]
+    set total [expr {[sta::total_negative_slack_cmd max] * 1e9}]
+    set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+    puts [format "eco_clock: %s on %s, %d delay buffers left out: setup %.1f ps, %.2f ns, hold %.1f ps" \
+      [$free_root getName] [[lindex $chain_nets $skipped] getName] $skipped $slack $total $hold]
+    dict set bypass_slack $skipped [list $slack $total]
+  }
+  # Leave out more buffers only for over 1 ps of worst slack, since each one
+  # also moves the free-running port registers away from the mean and costs
+  # hold
+  set best_skipped 0
+  dict for {skipped figures} $bypass_slack {
+    lassign $figures slack total
+    lassign [dict get $bypass_slack $best_skipped] best_slack best_total
+    if {$slack > $best_slack + 1} {
+      set best_skipped $skipped
+    }
+  }
+  $root_input disconnect
+  $root_input connect [lindex $chain_nets $best_skipped]
 
-# Remove the delay buffers that no longer drive anything
-for {set index 0} {$index < $best_skipped} {incr index} {
-  set net [lindex $chain_nets $index]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [llength [$net getITerms]] > 1} continue
-  set inst [$driver getInst]
-  puts "eco_clock: removing [$inst getName]"
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $net
+  # Remove the delay buffers that no longer drive anything
+  for {set index 0} {$index < $best_skipped} {incr index} {
+    set net [lindex $chain_nets $index]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] > 1} continue
+    set inst [$driver getInst]
+    puts "eco_clock: removing [$inst getName]"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  puts "eco_clock: [$free_root getName] on [[lindex $chain_nets $best_skipped] getName], $best_skipped delay buffers left out"
 }
-puts "eco_clock: [$free_root getName] on [[lindex $chain_nets $best_skipped] getName], $best_skipped delay buffers left out"
 
 # Latency of each register of clk at each corner, midway between early and
 # late, and its mean: the figures that the port budgets count from, taken
@@ -218,7 +221,7 @@ set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+  if {$driver eq "NULL" || ![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} continue
   set sums {}
   set count 0
   foreach iterm [$net getITerms] {
@@ -250,7 +253,8 @@ dict for {name inst} [port_flops $block] {
   set net [$clock_pin getNet]
   lassign [$inst getLocation] x y
   set best ""
-  foreach leaf [dict get $leaves [clock_branch $net]] {
+  set branch [clock_branch $net]
+  foreach leaf [expr {[dict exists $leaves $branch] ? [dict get $leaves $branch] : {}}] {
     lassign $leaf leaf_net leaf_mean place
     if {$leaf_net eq $net} continue
     set distance [expr {(abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)) / double($micron)}]
@@ -276,19 +280,20 @@ dict for {name inst} [port_flops $block] {
 puts [format "eco_clock: mean arrival %s ps, %d port registers moved, %d left: %s" \
   [dict map {corner time} $mean {format %.1f $time}] $moved [llength $kept] [join $kept {, }]]
 
-# Split each leaf whose clock pins see a slow transition. The limit is
-# 60 ps at the typical corner, and the tree's buffers switch 1.45 to 1.5
-# times slower at the slow corner (Liberty transition tables), so a leaf
-# above 80 ps there gets a second buffer of the same size on the same
-# parent net, which takes the half of its sinks on the far side.
-set slew_bar 80.0
+# Split each leaf, a buffer or a clock gate, whose clock pins see a slow
+# transition. The limit is 60 ps at TT. In run R2 a leaf read 66.9 ps at TT
+# and under 80 ps at SS, because a leaf's slew is mostly wire and scales
+# little between corners, so the bar at SS is the limit itself. A leaf over
+# it gets a copy of its driver on the same inputs, which takes the half of
+# its sinks on the far side.
+set slew_bar 60.0
 set slow_leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} continue
   set buffer [$driver getInst]
-  if {![regexp {^BUF} [[$buffer getMaster] getName]]} continue
+  if {![regexp {^(BUF|ICG)} [[$buffer getMaster] getName]]} continue
   set sinks {}
   set worst 0.0
   foreach iterm [$net getITerms] {
@@ -329,8 +334,13 @@ foreach leaf $slow_leaves {
   set copy [odb::dbInst_create $block [$buffer getMaster] $name]
   set copy_net [odb::dbNet_create $block "${name}_net"]
   $copy_net setSigType CLOCK
-  [buffer_input $copy] connect [[buffer_input $buffer] getNet]
-  [$copy findITerm Y] connect $copy_net
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect $copy_net
+    }
+  }
   set sum_x 0
   set sum_y 0
   foreach pair $far {
