@@ -270,13 +270,14 @@ if {$stacks == 0} { utl::error FLW 934 "pdn_bridge: no stack was added under the
 set narrow_width 400
 set narrow_offset 700
 
-proc pdn_bridge_narrow_via {name m8_length m8_height m9_height rows} {
-  global block tech narrow_width
+proc pdn_bridge_narrow_via {name width m8_length m8_height m9_height rows} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
   set via [$block findVia $name]
   if {$via ne "NULL"} { return $via }
   set via [odb::dbVia_create $block $name]
   set m8_half [expr {$m8_length / 2}]
-  set half [expr {$narrow_width / 2}]
+  set half [expr {$width / 2}]
   odb::dbBox_create $via [$tech findLayer M8] -$m8_half [expr {-$m8_height / 2}] $m8_half [expr {$m8_height / 2}]
   odb::dbBox_create $via [$tech findLayer M9] -$half [expr {-$m9_height / 2}] $half [expr {$m9_height / 2}]
   foreach x {-114 0 114} {
@@ -286,12 +287,12 @@ proc pdn_bridge_narrow_via {name m8_length m8_height m9_height rows} {
   }
   return $via
 }
-set narrow_crossing [pdn_bridge_narrow_via hcu_via89_narrow_strap $narrow_width $strap_height $strap_height {-114 0 114}]
+set narrow_crossing [pdn_bridge_narrow_via hcu_via89_narrow_strap $narrow_width $narrow_width $strap_height $strap_height {-114 0 114}]
 
 # Keep the stack's M8 box as long as the landing that pdngen draws (0.396 um).
 # At 0.40 um a 40 nm wide M8 shape falls under the deck's M8.W.3 rule, which
 # pdngen's own landings do not fire.
-set narrow_top [pdn_bridge_narrow_via hcu_via89_narrow_stack 396 40 80 {0}]
+set narrow_top [pdn_bridge_narrow_via hcu_via89_narrow_stack $narrow_width 396 40 80 {0}]
 
 set narrow 0
 set copied 0
