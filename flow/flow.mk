@@ -33,7 +33,8 @@ FLOW_FLOORPLAN_INPUTS = flow/scripts/floorplan.tcl flow/scripts/scan_replace.tcl
   flow/scripts/macro_place.tcl flow/scripts/pdn.tcl flow/scripts/pdn_bridge.tcl
 FLOW_PLACE_INPUTS = flow/scripts/io_place.tcl flow/scripts/scan_stitch.tcl \
   flow/scripts/place_checks.tcl flow/scripts/place_repair.tcl flow/sdc/shift.sdc
-FLOW_CTS_INPUTS = flow/backend.mk flow/scripts/cts_prepare.tcl flow/scripts/scan_reorder.tcl flow/scripts/cts_finish.tcl
+FLOW_CTS_INPUTS = flow/backend.mk flow/scripts/cts_prepare.tcl flow/scripts/scan_reorder.tcl flow/scripts/cts_finish.tcl \
+  flow/scripts/clock_report.tcl
 FLOW_FINISH_INPUTS = flow/scripts/final_prepare.tcl
 
 # Key a stage on the contents of its inputs and on the key of the stage
@@ -72,7 +73,7 @@ cts: place
 	$(call flow_stage,cts,place,$(FLOW_CTS_INPUTS),do-cts,4_cts.odb,$(ORFS_BACKEND))
 
 grt: cts
-	$(call flow_stage,grt,cts,$(FLOW_BACKEND_CONFIG) flow/scripts/grt_repair.tcl,do-5_1_grt,5_1_grt.odb,$(ORFS_BACKEND))
+	$(call flow_stage,grt,cts,$(FLOW_BACKEND_CONFIG) flow/scripts/grt_repair.tcl flow/scripts/clock_report.tcl,do-5_1_grt,5_1_grt.odb,$(ORFS_BACKEND))
 
 route: grt
 	$(call flow_stage,route,grt,$(FLOW_ROUTE_CONFIG),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb,$(ORFS_ROUTE))

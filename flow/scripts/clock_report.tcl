@@ -10,7 +10,11 @@ proc clock_report {stage {lead_target 60} {slew_target 60}} {
 
   # arrival at a pin, latest rise, in ps
   set arrival {pin {
-    expr {[get_property $pin arrival_max_rise] * 1.0}
+    set time [get_property $pin arrival_max_rise]
+    if {![string is double -strict $time] || abs($time) > 1e6} {
+      utl::error FLW 972 "clock_report: no clock arrival at [get_full_name $pin] ($time)"
+    }
+    expr {$time * 1.0}
   }}
 
   set gated {}

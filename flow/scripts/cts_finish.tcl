@@ -5,6 +5,18 @@ set micron [$block getDbUnitsPerMicron]
 set_wire_rc -clock -layers {M4 M5}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Check that the tree reaches every clock gate and flip-flop
+set unclocked {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(ICG|SDFH|DFFH)} [[$inst getMaster] getName]]} continue
+  if {[[$inst findITerm CLK] getNet] eq "NULL"} {
+    lappend unclocked [$inst getName]
+  }
+}
+if {[llength $unclocked]} {
+  utl::error FLW 965 "cts_finish: [llength $unclocked] clock pins left unconnected by the tree: [lrange $unclocked 0 9]"
+}
 puts "cts_finish: after the tree, before the macros are hung on it"
 report_worst_slack -max -digits 1
 

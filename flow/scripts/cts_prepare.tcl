@@ -178,3 +178,8 @@ foreach port {clk reg_clk} {
   }
 }
 puts "cts_prepare: $leaves leaf buffers for the free-running flip-flops"
+
+# Legalize the clones and leaves before the tree is built. Placed at the
+# middle of their groups, two of them can land on one spot, and the tree
+# builder then left one clone's clock pin unconnected.
+detailed_placement
