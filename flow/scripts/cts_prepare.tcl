@@ -179,6 +179,12 @@ foreach port {clk reg_clk} {
 }
 puts "cts_prepare: $leaves leaf buffers for the free-running flip-flops"
 
+# Repair the enable nets, which now fan out to every clone of their gate
+# (up to 47 across the block); left to timing repair after the tree they
+# gave -899 ps of setup at the gates.
+estimate_parasitics -placement
+repair_design_helper
+
 # Legalize the clones and leaves before the tree is built. Placed at the
 # middle of their groups, two of them can land on one spot, and the tree
 # builder then left one clone's clock pin unconnected.
