@@ -101,12 +101,17 @@ proc clock_tree_built {block} {
     set name [$net getName]
     if {![dict exists $drivers $name]} {
       set driver [$net getFirstOutput]
+      # look through a clock gate to the net that clocks it
+      if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate_net [[[$driver getInst] findITerm CLK] getNet]
+        set driver [expr {$gate_net eq "NULL" ? "NULL" : [$gate_net getFirstOutput]}]
+      }
       dict set drivers $name [expr {$driver ne "NULL" &&
         [regexp {^(BUF|INV|CKINV|HB)} [[[$driver getInst] getMaster] getName]]}]
     }
     incr buffered [dict get $drivers $name]
   }
-  say "clock pins of $buffered of $flops flip-flops are on buffered nets"
+  say "clock pins of $buffered of $flops flip-flops are on buffered nets or behind gates on them"
   return [expr {$flops > 0 && 2 * $buffered > $flops}]
 }
 
