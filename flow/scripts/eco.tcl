@@ -11,15 +11,17 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Take out fill and decap, so that new and resized cells find room
 remove_fillers
 
-# Extract the routed wires and annotate every corner with them. Read once,
-# the parasitics reach only the first corner, and fast-corner hold is off.
-# The placement estimate goes first, because the repair estimates the nets
-# that it changes, and without an estimate it gives them no wire at all.
+# Annotate every corner with the base flow's extraction of the routed
+# wires. Read once, the parasitics reach only the first corner, and
+# fast-corner hold is off. The placement estimate goes first, because the
+# repair estimates the nets that it changes, and without an estimate it
+# gives them no wire at all.
+# Do not extract here: extract_parasitics stores the wire of every routed
+# net again in its own RC order, and the router of eco_route.tcl then reads
+# the untouched nets as different shapes. The base SPEF comes from the same
+# wires and rules and gives every net the same total capacitance.
 estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/eco_before.spef
-write_spef $spef
+set spef $::env(RESULTS_DIR)/$::env(HCU_ECO_SOURCE)/6_final.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
@@ -108,6 +110,11 @@ foreach net [$block getNets] {
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $old_insts]}] instances added, $touched nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# Compute pin access for every cell, the new ones included. eco_route.tcl
+# holds the untouched nets as special wiring and routes with -no_pin_access,
+# because the router's own pin access would then skip their pins.
+pin_access
 
 # Save the repaired and legalized database. eco_route.tcl routes it in a
 # session of its own, because the router alone takes most of the memory.
