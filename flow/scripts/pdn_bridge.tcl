@@ -33,13 +33,87 @@ foreach name {VDD VSS} {
   lappend nets $net
 }
 
-proc pdn_bridge_shapes {net layer} {
+# Every supply shape is read once into an index by wire, layer and 0.5 um
+# band of centre y, because each odb call from Tcl costs about a microsecond
+# and a scan of all shapes per query took minutes. odb puts a new shape at
+# the head of its wire, so new shapes get falling numbers, and a query sorted
+# by number keeps the order of getWires, on which the stack copies depend.
+proc pdn_bridge_add {index_name swire sbox seq} {
+  upvar 1 $index_name index
+  set x0 [$sbox xMin]
+  set y0 [$sbox yMin]
+  set x1 [$sbox xMax]
+  set y1 [$sbox yMax]
+  set cx [expr {($x0 + $x1) / 2}]
+  set cy [expr {($y0 + $y1) / 2}]
+  if {[$sbox isVia]} {
+    set block_via [$sbox getBlockVia]
+    set via $block_via
+    if {$via eq "NULL"} { set via [$sbox getTechVia] }
+    if {$via ne "NULL" && ![info exists index(via,$via)]} {
+      set index(via,$via) [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+    }
+    set index(box,$seq) [list $sbox $swire 1 $x0 $y0 $x1 $y1 $cx $cy $block_via $via]
+    if {$y1 - $y0 > $index(via_height)} { set index(via_height) [expr {$y1 - $y0}] }
+  } else {
+    set layer [$sbox getTechLayer]
+    if {![info exists index(name,$layer)]} { set index(name,$layer) [$layer getName] }
+    set name $index(name,$layer)
+    set index(box,$seq) [list $sbox $swire 0 $x0 $y0 $x1 $y1 $cx $cy $layer $name]
+    lappend index(layer,$swire,$name) $seq
+  }
+  lappend index(all,$swire) $seq
+  lappend index(band,$swire,[expr {$cy / 500}]) $seq
+}
+
+proc pdn_bridge_create {index_name swire args} {
+  upvar 1 $index_name index
+  set sbox [odb::dbSBox_create $swire {*}$args]
+  pdn_bridge_add index $swire $sbox [incr index(created) -1]
+  return $sbox
+}
+
+proc pdn_bridge_destroy {index_name seq} {
+  upvar 1 $index_name index
+  odb::dbSBox_destroy [lindex $index(box,$seq) 0]
+  unset index(box,$seq)
+}
+
+# the shapes of a wire with their centre y from y0 to y1, in wire order
+proc pdn_bridge_band {index_name swire y0 y1} {
+  upvar 1 $index_name index
+  set found {}
+  for {set band [expr {$y0 / 500}]} {$band <= $y1 / 500} {incr band} {
+    if {![info exists index(band,$swire,$band)]} continue
+    foreach seq $index(band,$swire,$band) {
+      if {![info exists index(box,$seq)]} continue
+      set cy [lindex $index(box,$seq) 8]
+      if {$cy >= $y0 && $cy <= $y1} { lappend found $seq }
+    }
+  }
+  return [lsort -integer $found]
+}
+
+# every shape of a wire, or its wires on one layer, in wire order
+proc pdn_bridge_list {index_name key} {
+  upvar 1 $index_name index
+  set found {}
+  if {[info exists index($key)]} {
+    foreach seq $index($key) {
+      if {[info exists index(box,$seq)]} { lappend found $seq }
+    }
+  }
+  return [lsort -integer $found]
+}
+
+proc pdn_bridge_shapes {index_name net layer} {
+  upvar 1 $index_name index
+  set name [$layer getName]
   set shapes {}
   foreach swire [$net getSWires] {
-    foreach sbox [$swire getWires] {
-      if {[$sbox isVia]} continue
-      if {[[$sbox getTechLayer] getName] ne [$layer getName]} continue
-      lappend shapes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] $swire]
+    foreach seq [pdn_bridge_list index layer,$swire,$name] {
+      lassign $index(box,$seq) sbox owner is_via x0 y0 x1 y1
+      lappend shapes [list $x0 $y0 $x1 $y1 $swire]
     }
   }
   return $shapes
@@ -47,14 +121,14 @@ proc pdn_bridge_shapes {net layer} {
 
 # the M8 to M9 via of the core grid, found at a crossing of its own straps,
 # for straps of the given height
-proc pdn_bridge_core_via {net height} {
+proc pdn_bridge_core_via {index_name net height} {
+  upvar 1 $index_name index
   foreach swire [$net getSWires] {
-    foreach sbox [$swire getWires] {
-      if {![$sbox isVia]} continue
-      set via [$sbox getBlockVia]
-      if {$via eq "NULL"} continue
-      if {[[$via getBottomLayer] getName] ne "M8" || [[$via getTopLayer] getName] ne "M9"} continue
-      if {[$sbox yMax] - [$sbox yMin] == $height} { return $via }
+    foreach seq [pdn_bridge_list index all,$swire] {
+      lassign $index(box,$seq) sbox owner is_via x0 y0 x1 y1 cx cy via
+      if {!$is_via || $via eq "NULL"} continue
+      if {$index(via,$via) ne {M8 M9}} continue
+      if {$y1 - $y0 == $height} { return $via }
     }
   }
   return "NULL"
@@ -62,9 +136,10 @@ proc pdn_bridge_core_via {net height} {
 
 # the height of the core grid's M8 straps: the most common height of the
 # M8 shapes longer than 2 um
-proc pdn_bridge_strap_height {net layer micron} {
+proc pdn_bridge_strap_height {index_name net layer micron} {
+  upvar 1 $index_name index
   set count [dict create]
-  foreach shape [pdn_bridge_shapes $net $layer] {
+  foreach shape [pdn_bridge_shapes index $net $layer] {
     lassign $shape x0 y0 x1 y1
     if {$x1 - $x0 < 2 * $micron} continue
     dict incr count [expr {$y1 - $y0}]
@@ -75,25 +150,35 @@ proc pdn_bridge_strap_height {net layer micron} {
   return $height
 }
 
+# Index the supply shapes
+array set index {created 0 via_height 0}
+set seq 0
+foreach net $nets {
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] { pdn_bridge_add index $swire $sbox [incr seq] }
+  }
+}
+puts "pdn_bridge: $seq supply shapes indexed"
+
 set bridges 0
 set removed 0
 set joined 0
-set strap_height [pdn_bridge_strap_height [lindex $nets 0] $m8 $micron]
+set strap_height [pdn_bridge_strap_height index [lindex $nets 0] $m8 $micron]
 if {$strap_height == 0} { utl::error FLW 935 "pdn_bridge: no M8 straps found" }
 foreach net $nets {
-  set via [pdn_bridge_core_via $net $strap_height]
+  set via [pdn_bridge_core_via index $net $strap_height]
   if {$via eq "NULL"} {
     utl::error FLW 931 "pdn_bridge: no M8 to M9 via on a strap of [expr {$strap_height / double($micron)}] um found on [$net getName]"
   }
   # M8 segments by row
   set rows [dict create]
-  foreach shape [pdn_bridge_shapes $net $m8] {
+  foreach shape [pdn_bridge_shapes index $net $m8] {
     lassign $shape x0 y0 x1 y1 swire
     # only the straps of the core grid
     if {$y1 - $y0 != $strap_height || $x1 - $x0 < 2 * $micron} continue
     dict lappend rows "$y0 $y1" $shape
   }
-  set straps9 [pdn_bridge_shapes $net $m9]
+  set straps9 [pdn_bridge_shapes index $net $m9]
   dict for {key segments} $rows {
     lassign $key y0 y1
     set segments [lsort -integer -index 0 $segments]
@@ -110,25 +195,28 @@ foreach net $nets {
       foreach other $nets {
         foreach owire [$other getSWires] {
           set doomed {}
-          foreach sbox [$owire getWires] {
-            if {![$sbox isVia]} continue
-            if {[$sbox xMax] <= $gx0 || [$sbox xMin] >= $gx1} continue
-            if {[$sbox yMax] <= $wy0 || [$sbox yMin] >= $wy1} continue
-            lappend doomed [list [expr {([$sbox xMin] + [$sbox xMax]) / 2}] [expr {([$sbox yMin] + [$sbox yMax]) / 2}]]
+          set reach $index(via_height)
+          foreach seq [pdn_bridge_band index $owire [expr {$wy0 - $reach}] [expr {$wy1 + $reach}]] {
+            lassign $index(box,$seq) sbox owner is_via bx0 by0 bx1 by1 cx cy
+            if {!$is_via} continue
+            if {$bx1 <= $gx0 || $bx0 >= $gx1} continue
+            if {$by1 <= $wy0 || $by0 >= $wy1} continue
+            lappend doomed [list $cx $cy]
           }
           if {$doomed eq {}} continue
           # a stack is every via at the same place, V4 to V8, with its
           # landing shapes on M5 to M8
-          foreach sbox [$owire getWires] {
-            if {![$sbox isVia]} {
-              if {[lsearch {M5 M6 M7 M8} [[$sbox getTechLayer] getName]] < 0} continue
-              if {[$sbox xMax] <= $gx0 || [$sbox xMin] >= $gx1} continue
+          set spot_ys [lsort -integer [lmap spot $doomed {lindex $spot 1}]]
+          set candidates [pdn_bridge_band index $owire [expr {[lindex $spot_ys 0] - 60}] [expr {[lindex $spot_ys end] + 60}]]
+          foreach seq $candidates {
+            lassign $index(box,$seq) sbox owner is_via bx0 by0 bx1 by1 cx cy layer name
+            if {!$is_via} {
+              if {[lsearch {M5 M6 M7 M8} $name] < 0} continue
+              if {$bx1 <= $gx0 || $bx0 >= $gx1} continue
             }
-            set cx [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
-            set cy [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
             foreach spot $doomed {
               if {abs($cx - [lindex $spot 0]) < 300 && abs($cy - [lindex $spot 1]) < 60} {
-                odb::dbSBox_destroy $sbox
+                pdn_bridge_destroy index $seq
                 incr removed
                 break
               }
@@ -137,13 +225,13 @@ foreach net $nets {
         }
       }
       # the strap across the gap, overlapping both ends
-      odb::dbSBox_create $swire $m8 [expr {$gx0 - 100}] $y0 [expr {$gx1 + 100}] $y1 STRIPE
+      pdn_bridge_create index $swire $m8 [expr {$gx0 - 100}] $y0 [expr {$gx1 + 100}] $y1 STRIPE
       incr bridges
       # vias to the M9 straps of the same net that it crosses
       foreach strap $straps9 {
         lassign $strap sx0 sy0 sx1 sy1
         if {$sx1 <= $gx0 || $sx0 >= $gx1 || $sy0 > $y0 || $sy1 < $y1} continue
-        odb::dbSBox_create $swire $via [expr {($sx0 + $sx1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+        pdn_bridge_create index $swire $via [expr {($sx0 + $sx1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
         incr joined
       }
     }
@@ -162,29 +250,27 @@ if {$bridges == 0} { utl::error FLW 932 "pdn_bridge: no M8 strap was cut, so the
 # already has its M8 to M9 via, so that the row is fed like every other
 # row: from each M9 strap of its net, 10.8 um apart.
 
-proc pdn_bridge_stack {net y0 y1} {
+proc pdn_bridge_stack {index_name net y0 y1} {
+  upvar 1 $index_name index
   # the M2 to M8 stacks on the rail under the strap: the x of each, and the
   # shapes of the first with their x relative to it
   set cy [expr {($y0 + $y1) / 2}]
   set found {}
   set xs {}
   foreach swire [$net getSWires] {
-    foreach sbox [$swire getWires] {
-      if {abs(([$sbox yMin] + [$sbox yMax]) / 2 - $cy) > 20} continue
-      if {[$sbox xMax] - [$sbox xMin] > 2000} continue
-      set sx [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
-      if {[$sbox isVia]} {
-        set v [$sbox getBlockVia]
-        if {$v eq "NULL"} { set v [$sbox getTechVia] }
+    foreach seq [pdn_bridge_band index $swire [expr {$cy - 20}] [expr {$cy + 20}]] {
+      lassign $index(box,$seq) sbox owner is_via bx0 by0 bx1 by1 sx sy layer name
+      if {$bx1 - $bx0 > 2000} continue
+      if {$is_via} {
+        set v $name
         if {$v eq "NULL"} continue
-        set bottom [[$v getBottomLayer] getName]
+        set bottom [lindex $index(via,$v) 0]
         if {[lsearch {M2 M3 M4 M5 M6 M7} $bottom] < 0} continue
-        lappend found [list via $sx $swire $v [expr {([$sbox yMin] + [$sbox yMax]) / 2}] [$sbox getWireShapeType]]
+        lappend found [list via $sx $swire $v $sy [$sbox getWireShapeType]]
         if {$bottom eq "M2"} { lappend xs $sx }
       } else {
-        set layer [$sbox getTechLayer]
-        if {[lsearch {M3 M4 M5 M6 M7} [$layer getName]] < 0} continue
-        lappend found [list wire $sx $swire $layer [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] [$sbox getWireShapeType]]
+        if {[lsearch {M3 M4 M5 M6 M7} $name] < 0} continue
+        lappend found [list wire $sx $swire $layer $bx0 $by0 $bx1 $by1 [$sbox getWireShapeType]]
       }
     }
   }
@@ -205,12 +291,14 @@ proc pdn_bridge_stack {net y0 y1} {
   return [list $xs $shapes]
 }
 
-proc pdn_bridge_rail_at {net layer x y0 y1} {
+proc pdn_bridge_rail_at {index_name net layer x y0 y1} {
+  upvar 1 $index_name index
   foreach swire [$net getSWires] {
-    foreach sbox [$swire getWires] {
-      if {[$sbox isVia] || [$sbox getTechLayer] ne $layer} continue
-      if {[$sbox yMin] < $y0 || [$sbox yMax] > $y1} continue
-      if {[$sbox xMin] <= $x - 1000 && [$sbox xMax] >= $x + 1000} { return 1 }
+    foreach seq [pdn_bridge_band index $swire $y0 $y1] {
+      lassign $index(box,$seq) sbox owner is_via bx0 by0 bx1 by1 cx cy blayer
+      if {$is_via || $blayer ne $layer} continue
+      if {$by0 < $y0 || $by1 > $y1} continue
+      if {$bx0 <= $x - 1000 && $bx1 >= $x + 1000} { return 1 }
     }
   }
   return 0
@@ -220,15 +308,15 @@ set m2 [$tech findLayer M2]
 set stacks 0
 foreach net $nets {
   set rows [dict create]
-  foreach shape [pdn_bridge_shapes $net $m8] {
+  foreach shape [pdn_bridge_shapes index $net $m8] {
     lassign $shape x0 y0 x1 y1
     if {$y1 - $y0 != $strap_height} continue
     dict set rows "$y0 $y1" 1
   }
-  set straps9 [pdn_bridge_shapes $net $m9]
+  set straps9 [pdn_bridge_shapes index $net $m9]
   foreach key [dict keys $rows] {
     lassign $key y0 y1
-    lassign [pdn_bridge_stack $net $y0 $y1] xs shapes
+    lassign [pdn_bridge_stack index $net $y0 $y1] xs shapes
     if {![llength $xs]} {
       utl::error FLW 933 "pdn_bridge: no M2 to M8 stack under the [$net getName] strap at [expr {$y0 / double($micron)}] um"
     }
@@ -240,14 +328,14 @@ foreach net $nets {
       foreach x $xs { if {abs($sx - $x) < 2 * $micron} { set near 1 } }
       if {$near} continue
       # only where a rail of the net runs under the strap
-      if {![pdn_bridge_rail_at $net $m2 $sx $y0 $y1]} continue
+      if {![pdn_bridge_rail_at index $net $m2 $sx $y0 $y1]} continue
       foreach shape $shapes {
         if {[lindex $shape 0] eq "via"} {
           lassign $shape kind swire via vx vy type
-          odb::dbSBox_create $swire $via [expr {$sx + $vx}] $vy $type
+          pdn_bridge_create index $swire $via [expr {$sx + $vx}] $vy $type
         } else {
           lassign $shape kind swire layer wx0 wy0 wx1 wy1 type
-          odb::dbSBox_create $swire $layer [expr {$sx + $wx0}] $wy0 [expr {$sx + $wx1}] $wy1 $type
+          pdn_bridge_create index $swire $layer [expr {$sx + $wx0}] $wy0 [expr {$sx + $wx1}] $wy1 $type
         }
       }
       incr stacks
@@ -303,7 +391,7 @@ foreach inst [$block getInsts] {
   # the column straps over this macro
   set column {}
   foreach net $nets {
-    foreach strap [pdn_bridge_shapes $net $m9] {
+    foreach strap [pdn_bridge_shapes index $net $m9] {
       lassign $strap sx0 sy0 sx1 sy1 swire
       if {$sx0 < [$outline xMin] || $sx1 > [$outline xMax] || $sy0 > [$outline yMin] || $sy1 < [$outline yMax]} continue
       lappend column [list [expr {($sx0 + $sx1) / 2}] $net $swire $sx0 $sx1]
@@ -321,48 +409,46 @@ foreach inst [$block getInsts] {
     if {($side < 0 && $x0 - $sx1 < $micron) || ($side > 0 && $sx0 - $x1 < $micron)} {
       utl::error FLW 938 "pdn_bridge: a strap over the middle of [$inst getName] would stand less than 1 um from its column strap"
     }
-    odb::dbSBox_create $swire $m9 $x0 [$outline yMin] $x1 [$outline yMax] STRIPE
+    pdn_bridge_create index $swire $m9 $x0 [$outline yMin] $x1 [$outline yMax] STRIPE
     incr narrow
     # vias from the joined M8 straps of the net
-    foreach shape [pdn_bridge_shapes $net $m8] {
+    foreach shape [pdn_bridge_shapes index $net $m8] {
       lassign $shape mx0 my0 mx1 my1 mwire
       if {$my1 - $my0 != $strap_height || $mx0 > $x0 || $mx1 < $x1} continue
       if {$my0 < [$outline yMin] || $my1 > [$outline yMax]} continue
-      odb::dbSBox_create $mwire $narrow_crossing $x [expr {($my0 + $my1) / 2}] STRIPE
+      pdn_bridge_create index $mwire $narrow_crossing $x [expr {($my0 + $my1) / 2}] STRIPE
     }
     # copies of the pin stacks at the column strap
     foreach owire [$net getSWires] {
       set shapes {}
-      foreach sbox [$owire getWires] {
-        set cx [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
-        set cy [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+      foreach seq [pdn_bridge_band index $owire [$outline yMin] [$outline yMax]] {
+        lassign $index(box,$seq) sbox owner is_via bx0 by0 bx1 by1 cx cy layer name
         if {abs($cx - $source) > 300} continue
-        if {$cy < [$outline yMin] || $cy > [$outline yMax]} continue
-        if {[$sbox isVia]} {
-          set via [$sbox getBlockVia]
+        if {$is_via} {
+          set via $layer
           if {$via eq "NULL"} continue
-          set bottom [[$via getBottomLayer] getName]
+          set bottom [lindex $index(via,$via) 0]
           if {$bottom eq "M8"} {
             # the stack's own V8, not a strap crossing
-            if {[$sbox yMax] - [$sbox yMin] < $strap_height / 2} {
+            if {$by1 - $by0 < $strap_height / 2} {
               lappend shapes [list via $narrow_top $cy [$sbox getWireShapeType]]
             }
           } elseif {[lsearch {M4 M5 M6 M7} $bottom] >= 0} {
             lappend shapes [list via $via $cy [$sbox getWireShapeType]]
           }
-        } elseif {[$sbox xMax] - [$sbox xMin] < $micron && [lsearch {M5 M6 M7 M8} [[$sbox getTechLayer] getName]] >= 0} {
-          lappend shapes [list wire [$sbox getTechLayer] [expr {[$sbox xMin] - $source}] [$sbox yMin] \
-            [expr {[$sbox xMax] - $source}] [$sbox yMax] [$sbox getWireShapeType]]
+        } elseif {$bx1 - $bx0 < $micron && [lsearch {M5 M6 M7 M8} $name] >= 0} {
+          lappend shapes [list wire $layer [expr {$bx0 - $source}] $by0 \
+            [expr {$bx1 - $source}] $by1 [$sbox getWireShapeType]]
         }
       }
       foreach shape $shapes {
         if {[lindex $shape 0] eq "via"} {
           lassign $shape kind via cy type
-          odb::dbSBox_create $owire $via $x $cy $type
+          pdn_bridge_create index $owire $via $x $cy $type
           incr copied [expr {$via eq $narrow_top}]
         } else {
           lassign $shape kind layer dx0 wy0 dx1 wy1 type
-          odb::dbSBox_create $owire $layer [expr {$x + $dx0}] $wy0 [expr {$x + $dx1}] $wy1 $type
+          pdn_bridge_create index $owire $layer [expr {$x + $dx0}] $wy0 [expr {$x + $dx1}] $wy1 $type
         }
       }
     }
@@ -393,26 +479,26 @@ set swapped 0
 foreach net $nets {
   foreach swire [$net getSWires] {
     set single {}
-    foreach sbox [$swire getWires] {
-      if {![$sbox isVia]} continue
-      set via [$sbox getBlockVia]
-      if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M5"} continue
-      set cuts 0
-      foreach box [$via getBoxes] { incr cuts [expr {[[$box getTechLayer] getType] eq "CUT"}] }
-      if {$cuts != 1} continue
-      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
-      set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+    foreach seq [pdn_bridge_list index all,$swire] {
+      lassign $index(box,$seq) sbox owner is_via bx0 by0 bx1 by1 x y via
+      if {!$is_via || $via eq "NULL" || [lindex $index(via,$via) 0] ne "M5"} continue
+      if {![info exists index(cuts,$via)]} {
+        set cuts 0
+        foreach box [$via getBoxes] { incr cuts [expr {[[$box getTechLayer] getType] eq "CUT"}] }
+        set index(cuts,$via) $cuts
+      }
+      if {$index(cuts,$via) != 1} continue
       foreach outline $outlines {
         if {$x >= [$outline xMin] && $x <= [$outline xMax] && $y >= [$outline yMin] && $y <= [$outline yMax]} {
-          lappend single [list $sbox $x $y [$sbox getWireShapeType]]
+          lappend single [list $seq $x $y [$sbox getWireShapeType]]
           break
         }
       }
     }
     foreach entry $single {
-      lassign $entry sbox x y type
-      odb::dbSBox_destroy $sbox
-      odb::dbSBox_create $swire $via5 $x $y $type
+      lassign $entry seq x y type
+      pdn_bridge_destroy index $seq
+      pdn_bridge_create index $swire $via5 $x $y $type
       incr swapped
     }
   }
@@ -434,14 +520,14 @@ set wide_height 840
 set keep_out 300
 set footprints {}
 foreach net $nets {
-  foreach strap [pdn_bridge_shapes $net $m9] {
+  foreach strap [pdn_bridge_shapes index $net $m9] {
     lassign $strap sx0 sy0 sx1 sy1
     lappend footprints [list [expr {$sx0 - $keep_out}] $sy0 [expr {$sx1 + $keep_out}] $sy1]
   }
 }
 set widened 0
 foreach net $nets {
-  foreach shape [pdn_bridge_shapes $net $m8] {
+  foreach shape [pdn_bridge_shapes index $net $m8] {
     lassign $shape x0 y0 x1 y1 swire
     if {$y1 - $y0 != $strap_height || $x1 - $x0 < 2 * $micron} continue
     set cy [expr {($y0 + $y1) / 2}]
@@ -457,7 +543,7 @@ foreach net $nets {
     foreach stop [concat [lsort -integer -index 0 $stops] [list [list $x1 $x1]]] {
       lassign $stop fx0 fx1
       if {$fx0 - $x >= $micron / 2} {
-        odb::dbSBox_create $swire $m8 $x $wy0 $fx0 $wy1 STRIPE
+        pdn_bridge_create index $swire $m8 $x $wy0 $fx0 $wy1 STRIPE
         incr widened
       }
       if {$fx1 > $x} { set x $fx1 }
