@@ -104,7 +104,10 @@ stands and what has not.
      - Placed timing at SS with the stage A paths reported, model
        ``hcu_pipeline`` for the allocation bypass, routed timing (run R1)
      - stage A met at placement (+8.6 ps, run P4) and missed after the tree
-       (run R1, the open flags at -148.8 ps behind a long scan wire); model
+       (run R1, the open flags at -148.8 ps behind a long scan wire); after
+       R4's tree and repair the worst tag matcher endpoint reads -46.6 ps
+       (``u_tag_match.reserved[3]``, placement estimate) and -53.1 ps after
+       global routing and repair (run R4, estimate); model
        ``hcu_pipeline`` passes
    * - R9
      - The area under the macro columns is about 77% full with both
@@ -114,8 +117,12 @@ stands and what has not.
        egress, and a region table with none above 65%.
      - Region utilization from the placed database (``make measure``,
        regions held to 65%), global-route congestion map (run R1)
-     - passes: regions 32% to 57% and the densest 10 um bin 63.4% at
-       placement (run P4), no global-route overflow (run R1)
+     - passes at placement: regions 32% to 57% and the densest 10 um bin
+       63.4% (run P4), 23% to 57% and 63.6% (run R4); no global-route
+       overflow (runs R1, R4); missed on R2's routed database (east band
+       66.9%, south band 66.1%, south of the channel 68.6%), where 21,656
+       hold buffers had been added; R4 (13,350 hold buffers at global
+       routing) is not yet routed
    * - R10
      - ``reg_rdata`` launched by ``clk`` registers cannot be timed against its
        5 ns budget on ``reg_clk``.
@@ -123,7 +130,12 @@ stands and what has not.
      - 32 ``reg_clk`` registers at the pins load the held data as ``reg_ack``
        rises.
      - Func-mode port timing on ``reg_clk``, the crossings check
-     - crossings check passes (run R1); the worst slack misses of R1 are on ``clk`` paths and one ``rtr_rx`` input; the ``reg_clk`` paths were not read apart
+     - crossings check passes (run R1); the ``reg_clk`` paths were read on
+       their own on R4's tree (placement estimate, SS and FF): the worst
+       setup slack in the ``reg_clk`` group is +4,731.8 ps (``scan_out[16]``)
+       and +4,754.2 ps at a ``reg_`` port (``reg_ack``), the worst hold
+       slack +14.9 ps (a scan input of ``hold_wdata``) and +19.7 ps from a
+       ``reg_`` port (``req_pin``); not yet read on an extracted database
    * - R11
      - The macro clock pins (50 fF per macro) on a leaf net take its slew past
        the 60 ps limit.

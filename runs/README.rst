@@ -92,3 +92,13 @@ at SS with 5% derates and 27 ps setup uncertainty, functional mode.
      - not run
      - not run
      - 33,062
+   * - R4
+     - Planned clock tree, duplicated selects, scan order by location and
+       the macro grid, from synthesis (``r07_planned_clock_tree.rst``)
+     - global routing with repair
+     - -53.1 (estimate after global routing)
+     - -8.76
+     - +8.3 (estimate)
+     - none at global route
+     - not run
+     - 33,062

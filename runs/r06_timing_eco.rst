@@ -226,3 +226,27 @@ GRT-0703 in setup repair is not known. The clock-slew miss and the worst
 setup paths into the tag matcher's occupied bits (their clock gate is
 clocked about 200 ps before its flip-flops) are not addressed by this
 ECO. The grid change for the macros waits for a full run.
+
+Cause of the router's markers
+-----------------------------
+
+Found after this run, on copies of its databases. ``eco.tcl`` ran
+``extract_parasitics`` on the routed database, and that command rewrites
+the wire of every routed net in its own order with RC segments attached
+(net ``net17444`` had 117 wire entries in R2's ``6_final.odb`` and 24 in
+``6_0_eco.odb``, and a fresh extraction of R2 gives exactly the latter). The
+router then reads the untouched nets as other metal: ``check_drc`` on one
+20 by 20 um window read 10 markers with the router's own wires and 36,097
+after extraction. The router's guides were not the cause, since it skips
+the guides of nets that keep their wires in its first iterations.
+
+``eco.tcl`` now reads the base flow's SPEF, which gives the same start
+(-105.4 ps, -18.36 ns, hold -0.6 ps), and runs pin access before writing.
+``eco_route.tcl`` holds every routed net away from the changed cells as
+special wiring while it routes, and restores them afterwards. On a case of
+40 hold buffers on R2 it routed the 80 changed nets to 0 markers in 17
+minutes (350, 46, 37, 3, 3 and 0 markers by iteration, 20.3 GB at 4
+threads) and left 116,323 nets byte-identical. On R3's full repair (3,386
+nets, 14,453 nearby nets left movable) it passed 24 GB at 8 threads early
+in iteration 0 and was stopped, so the full ECO is still not routed. The
+repair stopped again with GRT-0703.
