@@ -424,8 +424,12 @@ are ``ICGx8DC`` and the rest ``ICGx3``. On R2's placed database this tree gave
 338 ps of insertion at SS, no gate more than 55.4 ps ahead of its flops,
 the free-running flip-flops within 4 ps of the gated ones, and no
 flip-flop clock pin over 60 ps at TT. The macros' clock pins read 70 ps
-there behind ``BUFx8`` buffers, which are ``BUFx16f`` since (run R4 records
-the flow's figures).
+there behind ``BUFx8`` buffers, which are ``BUFx16f`` since. With the
+global routes' wires the gate clones missed that bar (174.9 ps at SS in run
+R4), because a clock gate drives far less than a ``BUFx24`` leaf through the
+resistance of the clock wires above M4. A clone that drives a ``BUFx16f``
+beside it cut the pins over 60 ps at SS from 8,069 to 757 in a trial, so the
+leaf is to be buffered and the group span cut where the slow tail sits.
 
 Once the block is routed, a timing ECO (``flow/scripts/eco.tcl``, the flow
 stage ``eco``) works on the routed database with its own extraction, read at

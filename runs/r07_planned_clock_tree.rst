@@ -272,6 +272,42 @@ resistance of clock wires held to M4 and above, where R2's leaves were
 the cause is the gate's drive and not the group's size. The same figure on
 R2's database was read with the same script for the comparison above.
 
+One trial was run on R4's placement to find the fix (global routing only,
+without pin access or repair, slew at SS with the global routes' wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf
+     - Worst clock-pin slew
+     - Pins over 60 ps
+   * - Gate clone drives its flops (``ICGx8DC``, the flow's tree)
+     - 159.4 ps
+     - 8,069
+   * - ``ICGx2`` clone drives a ``BUFx16f`` beside it, which drives the
+       flops; free-running groups on ``BUFx2`` and ``BUFx16f``
+     - 134.8 ps
+     - 757
+
+The buffered leaf removes nine tenths of the misses at the same insertion
+(361 ps mean with these wires), and a gate then leads its flops by its own
+delay and the buffer's, about 36 ps at the tree. The remaining tail sits
+in the router completion queue's slot 6, on groups that span up to 45 um,
+where R2's tree builder kept its leaf clusters smaller. The next tree
+should have the buffered leaf and a smaller span, judged again at global
+routing before any detailed routing.
+
+Next
+----
+
+* Put the buffered leaf in ``cts_prepare.tcl``, cut the group span where
+  the slow tail sits, and judge the tree again at global routing.
+* The remaining setup paths are the tag matcher's table and entry gate
+  enables from the registered grant (-53.1 ps), which are logic depth and
+  not clock lead.
+* Route R4's successor, run the ECO on it with the held-net router (at 8
+  threads, with nothing else running), and sign it off.
+
 
 Hold buffers
 ------------
