@@ -380,18 +380,20 @@ and reports each.
 Clock tree
 ~~~~~~~~~~
 
-The tree has one level of clock gates or leaf buffers above every
-flip-flop, and the tree builder balances only the level above them.
+Every flip-flop hangs on a leaf buffer, and every leaf buffer on a clock
+gate or, for the free-running flip-flops, on a small buffer, so the tree
+builder balances only the level above them.
 ``flow/scripts/cts_prepare.tcl`` clones each clock gate by location before
-the tree is built. A clone drives at most 32 flip-flops spread over at most
-45 um (width plus height), and it is placed at the middle of its group. The
-131 gates of the RTL become about 1,930 clones, since the 544 flip-flops of a
-FIFO entry are interleaved with the other entries over a wide area. The
-free-running flip-flops are grouped in the same way, and each group hangs
-on a ``BUFx4`` leaf buffer, so that they are reached through one cell like
-the gated ones and need no delay chain. The tree is then built on the
-``clk`` and ``reg_clk`` port nets only, with ``BUFx16f`` and ``BUFx24``
-buffers and 16 sinks to a cluster.
+the tree is built. A clone (``ICGx2``) serves at most 32 flip-flops spread
+over at most 45 um (width plus height) through a ``BUFx16f`` leaf buffer,
+and both are placed at the middle of the group. The 131 gates of the RTL
+become about 1,860 clones, since the 544 flip-flops of a FIFO entry are
+interleaved with the other entries over a wide area. The free-running
+flip-flops are grouped in the same way, each group on a ``BUFx16f`` leaf
+behind a ``BUFx2``, so that they are reached through two cells like the
+gated ones and need no delay chain. The tree is then built on the ``clk``
+and ``reg_clk`` port nets only, with ``BUFx16f`` and ``BUFx24`` buffers and
+16 sinks to a cluster.
 
 The targets at SS, reported after the tree and after global routing by
 ``flow/scripts/clock_report.tcl``, are derived as follows.
@@ -418,18 +420,21 @@ The targets at SS, reported after the tree and after global routing by
      - The specification's bar. The flow runs at SS and FF, so the report
        counts pins over 60 ps at SS, which bounds TT from above.
 
-A gate clone of 32 flip-flops in a 45 um span loads its output with about
-16 fF of pins and 20 to 30 fF of wire, so clones of more than 8 flip-flops
-are ``ICGx8DC`` and the rest ``ICGx3``. On R2's placed database this tree gave
-338 ps of insertion at SS, no gate more than 55.4 ps ahead of its flops,
-the free-running flip-flops within 4 ps of the gated ones, and no
-flip-flop clock pin over 60 ps at TT. The macros' clock pins read 70 ps
-there behind ``BUFx8`` buffers, which are ``BUFx16f`` since. With the
-global routes' wires the gate clones missed that bar (174.9 ps at SS in run
-R4), because a clock gate drives far less than a ``BUFx24`` leaf through the
-resistance of the clock wires above M4. A clone that drives a ``BUFx16f``
-beside it cut the pins over 60 ps at SS from 8,069 to 757 in a trial, so the
-leaf is to be buffered and the group span cut where the slow tail sits.
+Run R4 built the tree with each clone driving its flip-flops itself (an
+``ICGx8DC`` for more than 8 flip-flops, else ``ICGx3``) and the free-running
+groups on ``BUFx4`` leaves. On its placement that tree gave 342.0 ps of
+insertion at SS, no gate more than 58.1 ps ahead of its flops, the
+free-running flip-flops within 3 ps of the gated ones, and no flip-flop
+clock pin over 60 ps at TT with the placement estimate. With the global
+routes' wires, though, the clones missed the slew bar (174.9 ps at SS,
+7,583 pins over 60 ps), because a clock gate drives far less than a
+``BUFx24`` leaf through the resistance of the clock wires above M4. The
+buffered leaf cut the pins over 60 ps at SS from 8,069 to 757 in a trial at
+global routing. On R4's placement it gives 366.8 ps of insertion and no
+clock pin over 60 ps at SS with the placement estimate, and 361 gates lead
+their flops by more than 60 ps (75.7 ps at most), which their enable paths
+must afford. The buffered tree has not yet been through the flow's global
+routing.
 
 Once the block is routed, a timing ECO (``flow/scripts/eco.tcl``, the flow
 stage ``eco``) works on the routed database with its own extraction, read at

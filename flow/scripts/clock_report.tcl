@@ -24,11 +24,24 @@ proc clock_report {stage {lead_target 60} {slew_target 60}} {
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
       set clock_time [apply $arrival [get_pins "[$inst getName]/CLK"]]
-      set net [[$inst findITerm GCLK] getNet]
+      # take the gate's flops through its leaf buffer
+      set loads {}
+      foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[regexp {^BUF} [[$load getMaster] getName]]} {
+          foreach leaf_iterm [[[$load findITerm Y] getNet] getITerms] {
+            if {[$leaf_iterm isInputSignal]} {
+              lappend loads $leaf_iterm
+            }
+          }
+        } else {
+          lappend loads $iterm
+        }
+      }
       set sum 0.0
       set count 0
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
+      foreach iterm $loads {
         set time [apply $arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
         set sum [expr {$sum + $time}]
         incr count
@@ -44,6 +57,10 @@ proc clock_report {stage {lead_target 60} {slew_target 60}} {
     set net [[$inst findITerm CLK] getNet]
     if {$net eq "NULL"} continue
     set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      set above [[[$driver getInst] findITerm A] getNet]
+      set driver [expr {$above eq "NULL" ? "NULL" : [$above getFirstOutput]}]
+    }
     if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} continue
     set pin [get_pins "[$inst getName]/CLK"]
     if {[get_property $pin is_clock] == 0} continue

@@ -30,9 +30,10 @@ puts "cts_prepare: [llength $::hcu_macro_clocks] macro clock pins taken off the 
 # Clock gates at their flip-flops
 #
 # Each clock gate is cloned so that every clone drives at most 32 flops
-# spread over at most 45 um (width plus height), from the middle of its
-# group. A gate's clock pin then leads its flops by its own delay alone, and
-# the tree is built on the port nets only, with the gates as its sinks.
+# spread over at most 45 um (width plus height), through a leaf buffer, from
+# the middle of its group. A gate's clock pin then leads its flops by its
+# own delay and the buffer's, and the tree is built on the port nets only,
+# with the gates as its sinks.
 set gate_group 32
 set micron [$block getDbUnitsPerMicron]
 set gate_span [expr {45 * $micron}]
@@ -85,14 +86,11 @@ proc centroid {pins} {
   return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
 }
 
-# Size the gate by the flops it drives
-proc gate_master {count} {
-  foreach {limit name} {8 ICGx3_ASAP7_75t_L 1000000 ICGx8DC_ASAP7_75t_L} {
-    if {$count <= $limit} {
-      return [[ord::get_db] findMaster $name]
-    }
-  }
-}
+# The gate drives only its leaf buffer. Driving 32 flops itself, even an
+# ICGx8DC gave 175 ps of clock-pin slew at SS through the global routes'
+# clock wires (run R4).
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+set leaf_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 
 set gates {}
 foreach inst [$block getInsts] {
@@ -132,10 +130,21 @@ foreach gate $gates {
       }
       incr clones
     }
-    $clone swapMaster [gate_master [llength $group]]
     lassign [centroid $group] x y
-    $clone setLocation [expr {$x - [[$clone getMaster] getWidth] / 2}] $y
+    $clone swapMaster $gate_master
+    $clone setLocation [expr {$x - [$gate_master getWidth] / 2}] $y
     $clone setPlacementStatus PLACED
+
+    # drive the group from a buffer beside the gate
+    set driver [odb::dbInst_create $block $leaf_master "[$clone getName]_leaf"]
+    set gate_net [odb::dbNet_create $block "[$net getName]_gate"]
+    $gate_net setSigType CLOCK
+    [$clone findITerm GCLK] disconnect
+    [$clone findITerm GCLK] connect $gate_net
+    [$driver findITerm A] connect $gate_net
+    [$driver findITerm Y] connect $net
+    $driver setLocation [expr {$x + [$gate_master getWidth]}] $y
+    $driver setPlacementStatus PLACED
     incr index
   }
 }
@@ -144,9 +153,9 @@ puts "cts_prepare: [llength $gates] clock gates, $clones clones added, at most $
 # Free-running flip-flops on leaf buffers
 #
 # Group the free-running flip-flops in the same way and hang each group on
-# a buffer, so that the tree reaches them through one cell like the gated
-# ones and needs no delay chain to balance them.
-set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# a leaf buffer behind a small one, so that the tree reaches them through
+# two cells like the gated ones and needs no delay chain to balance them.
+set first_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set leaves 0
 foreach port {clk reg_clk} {
   set port_net [$block findNet $port]
@@ -161,10 +170,15 @@ foreach port {clk reg_clk} {
   }
   set index 0
   foreach group [split_pins $sinks $gate_group $gate_span] {
+    set first [odb::dbInst_create $block $first_master "clock_leaf_${port}_${index}_first"]
+    set first_net [odb::dbNet_create $block "clock_leaf_${port}_${index}_first"]
+    $first_net setSigType CLOCK
+    [$first findITerm A] connect $port_net
+    [$first findITerm Y] connect $first_net
     set buffer [odb::dbInst_create $block $leaf_master "clock_leaf_${port}_$index"]
     set net [odb::dbNet_create $block "clock_leaf_${port}_$index"]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm A] connect $first_net
     [$buffer findITerm Y] connect $net
     foreach iterm $group {
       $iterm disconnect
@@ -173,6 +187,8 @@ foreach port {clk reg_clk} {
     lassign [centroid $group] x y
     $buffer setLocation [expr {$x - [$leaf_master getWidth] / 2}] $y
     $buffer setPlacementStatus PLACED
+    $first setLocation [expr {$x - [$leaf_master getWidth] / 2 - [$first_master getWidth]}] $y
+    $first setPlacementStatus PLACED
     incr index
     incr leaves
   }
