@@ -173,6 +173,7 @@ module hcu_ingress
       // copy the select per slice of the flit
       for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
         logic [SLICE_W-1:0] slice_flit;
+        logic [FLIT_W-1:0]  entry_flit;
 
         always_ff @(posedge pointer_clk) begin
           flit_select[slice] <= select_next;
@@ -180,8 +181,10 @@ module hcu_ingress
 
         always_comb begin
           slice_flit = {SLICE_W{flit_select[slice][FIFO_DEPTH]}} & port_flit[slice*SLICE_W +: SLICE_W];
+          entry_flit = '0;
           for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
-            slice_flit = slice_flit | ({SLICE_W{flit_select[slice][entry]}} & storage[entry][slice*SLICE_W +: SLICE_W]);
+            entry_flit = storage[entry];
+            slice_flit = slice_flit | ({SLICE_W{flit_select[slice][entry]}} & entry_flit[slice*SLICE_W +: SLICE_W]);
           end
         end
 
