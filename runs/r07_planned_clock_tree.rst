@@ -77,6 +77,10 @@ behind kept wires. The function groups of the sign-off command passed as
 before (bench figures equal, coverage 428 of 428 lines and 182 of 182
 branches, mutants 29 of 30 and 20 of 20 with the same survivor), and
 synthesis gave 87,582 cells and 28,711 flip-flops (R2: 87,208 and 28,630).
+Icarus 13 could not compile the router head's copies, which take a part of
+an entry by a variable index, so the four-state check failed in CI's flow
+part; a later commit reads each entry whole first, with the same logic and
+the same function results.
 A proof of the new RTL against the frozen RTL was tried with Yosys
 (``equiv_induct`` on the flat design) and gave no verdict, so none is
 claimed. The sign-off command's ``rtl`` and ``equiv`` checks judge the final
@@ -300,8 +304,11 @@ routing before any detailed routing.
 Next
 ----
 
-* Put the buffered leaf in ``cts_prepare.tcl``, cut the group span where
-  the slow tail sits, and judge the tree again at global routing.
+* The buffered leaf is now in ``cts_prepare.tcl`` (``ICGx2`` clone, then a
+  ``BUFx16f``). On R4's placement it gives 366.8 ps of insertion, no clock
+  pin over 60 ps at SS with the placement estimate, and 361 gates ahead of
+  their flops by over 60 ps (75.7 ps at most). Judge it at global routing,
+  and cut the group span where the slow tail sits.
 * The remaining setup paths are the tag matcher's table and entry gate
   enables from the registered grant (-53.1 ps), which are logic depth and
   not clock lead.
