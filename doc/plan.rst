@@ -615,14 +615,77 @@ Sizes and margins
    * - Lanes (``LANES``)
      - 16 planned, 8 allowed
      - Set from the first synthesis
-   * - Placed cells
-     - About 48,000
-     - Estimate of the block implementation specification
+   * - Synthesized cells
+     - 87,582, of which 28,711 flip-flops
+     - Synthesis of run R5 at ``LANES`` = 8 (the specification's estimate was
+       about 48,000)
 
 The specification's estimate of about 48,000 placed cells is below the 52,000
 that the architecture plan's 28,000 flip-flops and 24,000 logic cells add up
-to. The first synthesis settles the count, and ``LANES`` is set from it. Eight
+to. The first synthesis settled the count, and ``LANES`` was set from it. Eight
 lanes halve the adders and forward muxes and halve the charge throughput.
+
+Measured size
+~~~~~~~~~~~~~
+
+The block synthesizes to 87,582 cells and 16,463 um\ :sup:`2` of cell area
+(run R5, the RTL with the duplicated selects), 1.8 times the specification's
+estimate. The flip-flop count is close to the plan's 28,000, so the excess is
+logic. Most of it is the 544-bit flit datapath: the three ingress buffers hold
+four entries per VC each, and their entry multiplexers, bypass and head
+selection take about half of the block. The count per unit, before
+flattening, is written by the synthesis script to ``synth_units.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells
+     - Flip-flops
+   * - ``hcu_ingress``
+     - 3
+     - 53,813
+     - 15,062
+   * - ``hcu_completion``
+     - 2
+     - 20,383
+     - 7,760
+   * - ``hcu_tag_match``
+     - 1
+     - 12,194
+     - 2,025
+   * - ``hcu_egress``
+     - 3
+     - 7,295
+     - 1,677
+   * - ``hcu_accum`` and its lanes
+     - 1 and 8
+     - 8,695
+     - 1,181
+   * - ``hcu_replicate``
+     - 1
+     - 4,883
+     - 1,101
+   * - ``hcu_reg_port``, ``hcu_regs``, ``hcu_sync``
+     - 6
+     - 1,115
+     - 231
+   * - ``hcu_psum_buffer``, clock gates and the top
+     - 133
+     - 850
+     - 8
+   * - Sum before flattening
+     -
+     - 109,228
+     - 29,045
+
+The flat netlist is about 21,600 cells smaller than the sum, because
+optimization across the unit boundaries can remove logic whose outputs are
+unread or whose inputs are constant, and merges equal registers (29,045
+flip-flops to 28,711). The
+outline was sized from the measured netlist, not from the estimate, so the
+size difference costs no utilization margin.
 
 Floorplan
 ---------
