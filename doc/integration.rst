@@ -341,7 +341,8 @@ Hand-off views
 each in an OpenROAD session of its own, checks them together and writes a
 README beside them with their figures. It reads
 ``build/flow/results/asap7/hcu/base/6_final.odb`` unless ``VIEWS_ODB`` and
-``VIEWS_GDS`` name another database.
+``VIEWS_GDS`` name another database, and ``VIEWS_DIR`` can name another
+folder.
 
 .. list-table::
    :header-rows: 1
@@ -372,19 +373,22 @@ README beside them with their figures. It reads
      - Parasitics extracted from the routed database. The kit has a single
        set of extraction rules, so both files carry the same resistance and
        capacitance.
-   * - ``hcu.sdc``
-     - The functional constraints as read on the database, with ``scan_en``
-       and ``test_mode`` held at 0. Each port delay refers to a register clock
-       pin near the mean arrival, so it stays valid when you time the block
-       flat from ``hcu.v`` and a SPEF.
+   * - ``hcu_func.sdc``
+     - The functional constraints (``flow/sdc/func.sdc``) as read on the
+       database, with ``scan_en`` and ``test_mode`` held at 0.
+   * - ``hcu_shift.sdc``
+     - The shift constraints (``flow/sdc/shift.sdc``) as read on the
+       database, with both clocks at 10 ns, ``scan_en`` and ``test_mode``
+       held at 1 and 5 ns outside every port.
 
-The views hold the functional constraints only. For shift mode, use
-``flow/sdc/shift.sdc``, which takes the mean clock arrival from the sign-off
-command's helper and must be read where that command is installed. The written
-reasons for the timing exceptions are in the two files under ``flow/sdc``. In
-the models, ``scan_en`` and ``test_mode`` carry no arcs and must be held at 0,
-the resets carry a setup arc and no hold arc, and ``VDD`` and ``VSS`` appear as
-input pins without arcs. Apply your own derates when you time with the models.
+Both SDC views were written by ``write_sdc`` at SS. Each port delay refers to a
+register clock pin near the mean arrival (``-reference_pin``), so it stays
+valid when you time the block flat from ``hcu.v`` and a SPEF. The written
+reasons for the timing exceptions are in the two files under ``flow/sdc``,
+which ``write_sdc`` does not copy. In the models, ``scan_en`` and ``test_mode``
+carry no arcs and must be held at 0, the resets carry a setup arc and no hold
+arc, and ``VDD`` and ``VSS`` appear as input pins without arcs. Apply your own
+derates when you time with the models.
 
 The register file has only a typical timing view. The flow uses it at SS and at
 FF with a 10% derate, so every figure that includes a macro is an estimate.
@@ -396,9 +400,175 @@ the drop at the macros is an estimate as well.
 
 The views check (``flow/scripts/views_check.py``) reads every view back and
 compares its ports with the database's terminal list. It also checks that every
-clock-to-output arc is slower in the SS model than in the FF model at 10 fF.
-It does not compare the models' worst slack with sign-off and applies no
-tolerance to it. Each Liberty session prints the worst slack of its corner,
-and you should compare that figure with sign-off yourself. In R2 the sessions
-printed -97.1 ps at SS and +174.7 ps at FF, where sign-off gave a setup slack
-of -105.4 ps at SS.
+clock-to-output arc is slower in the SS model than in the FF model at 10 fF,
+and it compares the slack of each model with sign-off as described below.
+
+Model slack against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A timing model holds only the boundary paths of the block, so the check
+compares those paths alone, in two groups:
+
+* inputs: from a data input to a register, clock gate or other endpoint in
+  the block, timed at the model's input pins;
+* outputs: into an output, from a register or an input.
+
+Each model is timed alone in ``sta``, instantiated as ``u_hcu`` in a wrapper
+with ports of the same names, with ``flow/sdc/func.sdc`` read as for the
+model and the clocks propagated through its clock tree path arcs. A model has
+no registers, so ``at_mean_arrival`` gives the bare clock there. The session
+therefore adds the arrival at the database's reference pin to every input
+delay and takes it off every output delay, the late arrival for ``-max`` and
+the early one for ``-min``, as the timer takes it at that pin on the database.
+The session that writes the model records that pin, its arrivals and the
+worst slack of each group on the database (flat netlist, the corner's SPEF,
+the same constraints and the same timer) in ``hcu_ss_database.slack`` and
+``hcu_ff_database.slack``. The model's figures go to ``hcu_ss_model.slack``
+and ``hcu_ff_model.slack``.
+
+The sign-off report (``report.json``, read from ``build/signoff/full`` after
+``make signoff``, or from ``VIEWS_SIGNOFF_REPORT``) gives a setup and a hold
+figure for the whole block in each mode at each corner
+(``setup_slack_func_SS_ns`` and so on). Its slack check also gives the worst
+path of each kind with its start and end: ``setup/func/SS`` over the endpoints
+inside the block, and ``output_setup/func/SS`` over the endpoints at output
+ports, with the same pairs for hold and for FF. The check compares as follows:
+
+* The outputs group is compared with sign-off's ``output_setup`` and
+  ``output_hold`` items at that corner, which cover exactly these paths.
+* Sign-off gives no figure of its own for the inputs group. Its figure of the
+  endpoints inside the block is compared only where its worst path starts at
+  an input, because only then is that path a boundary path. Otherwise the
+  database's own figure from the views session is compared.
+
+The check prints, for each corner, check and group, which figure it compared.
+It fails when the report is missing, holds no slack check, lacks one of these
+items or has a line that it cannot parse, and when the report was made from
+another database than the views (the report lists the database's SHA-256
+among its inputs). The sign-off command's checks are not run again.
+
+The tolerance is 25 ps at both corners. It is set by the derates. The setup
+and hold checks of a model's inputs are scalar values written without
+derate, and the 5% early and late derates of ``func.sdc`` act in the model
+session only on the model's delay arcs. The database applies them to the
+data path and to the capture clock's path as well. An input check of the model
+is therefore optimistic by about 5% of the input path and the capture
+insertion together. At SS the insertion at the port registers reaches about
+440 ps (R2) and an input path, mostly the input buffer, about 60 ps, which
+gives 0.05 x 500 ps = 25 ps. At FF both are smaller, and the same tolerance
+is kept. A clock-to-output arc is derated as a whole, so the output setup
+figures agree within a few ps.
+
+Sign-off also drives every input with ``BUFx4_ASAP7_75t_L``, which the views
+leave out, because the chip times its own drivers. Where sign-off's input
+figure is compared, the driver's delay into the port makes sign-off's setup
+worse and its hold better than the model's. For hold it offsets the derate
+term, and for setup it adds to it. On R2 the driver accounts for 15.4 ps of
+input hold at SS and 6.5 ps of input setup at FF (sign-off against the
+database). The tolerance has no allowance for it. If sign-off's worst setup
+path at SS starts at an input, the check can therefore exceed 25 ps there by
+up to the driver's delay without a fault in the model, and you must read the
+database figure that the check prints beside it.
+
+Hold into the outputs is the weak part of the models. ``write_timing_model``
+keeps one clock-to-output table for each output transition, taken from the
+late arrival, so a hold path into an output is timed with the late delay. The
+model then reads hold at the outputs too optimistically, by the spread between
+the early and the late arrival of the path. Do not take the output hold margin
+from the models. Time the chip's hold at the block's outputs flat from
+``hcu.v`` and a SPEF, or keep the difference below as margin.
+
+Results on R2
+~~~~~~~~~~~~~
+
+The views of R2's routed database were checked against a sign-off timing run
+on the same database. Figures are in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Check
+     - Group
+     - Model
+     - Compared
+     - Compared with
+     - Difference
+     - Result
+   * - SS
+     - setup
+     - inputs
+     - 14.1
+     - 1.4
+     - database
+     - +12.6
+     - pass
+   * - SS
+     - setup
+     - outputs
+     - 85.0
+     - 88.1
+     - sign-off ``output_setup/func/SS``
+     - -3.1
+     - pass
+   * - SS
+     - hold
+     - inputs
+     - 7.7
+     - 2.6
+     - sign-off ``hold/func/SS``
+     - +5.1
+     - pass
+   * - SS
+     - hold
+     - outputs
+     - 131.2
+     - 88.1
+     - sign-off ``output_hold/func/SS``
+     - +43.1
+     - **fail**
+   * - FF
+     - setup
+     - inputs
+     - 183.0
+     - 168.2
+     - sign-off ``setup/func/FF``
+     - +14.9
+     - pass
+   * - FF
+     - setup
+     - outputs
+     - 176.7
+     - 177.7
+     - sign-off ``output_setup/func/FF``
+     - -0.9
+     - pass
+   * - FF
+     - hold
+     - inputs
+     - 6.5
+     - -7.3
+     - database
+     - +13.7
+     - pass
+   * - FF
+     - hold
+     - outputs
+     - 63.5
+     - 39.4
+     - sign-off ``output_hold/func/FF``
+     - +24.0
+     - pass
+
+Sign-off's worst setup path at SS is internal (-105.4 ps, into the lane 6
+sum), and so is its worst hold path at FF (-0.56 ps), so the database's input
+figures are compared there. At SS hold and FF setup the worst path inside the
+block starts at an input, and sign-off's own figure is compared. The database
+figures of the views sessions agree with sign-off's output items within
+0.8 ps.
+
+The check fails on R2 at SS for hold into the outputs, where the model reads
+43.1 ps more than sign-off on ``node_tx_flit[228]``. At FF the same difference
+is 24.0 ps, 1 ps inside the tolerance. Both follow from the single late
+clock-to-output table described above, so the views of R2 do not pass the
+check.

@@ -45,9 +45,9 @@ proc views_parasitics {} {
   }
 }
 
-# Read the functional constraints with scan_en and test_mode held at 0.
-# The flow exports HCU_TEST_FREE to leave them free, which a view must not
-# inherit.
+# Read a mode's constraints with scan_en and test_mode held by case
+# analysis. The flow exports HCU_TEST_FREE to leave them free in functional
+# mode, which a view must not inherit.
 proc views_constraints {sdc} {
   unset -nocomplain ::env(HCU_TEST_FREE)
   if {[views_setting VIEWS_STAGE] eq "routed"} {

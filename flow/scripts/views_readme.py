@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import sys
 import textwrap
 
@@ -94,7 +95,8 @@ def main():
     for name, kind in (("hcu.gds", "Layout (GDSII)"), ("hcu.lef", "Abstract (LEF)"),
                        ("hcu.v", "Netlist (Verilog)"), ("hcu_ss.lib", "Timing model, SS"),
                        ("hcu_ff.lib", "Timing model, FF"), ("hcu_ss.spef", "Parasitics, SS"),
-                       ("hcu_ff.spef", "Parasitics, FF"), ("hcu.sdc", "Constraints, functional mode")):
+                       ("hcu_ff.spef", "Parasitics, FF"), ("hcu_func.sdc", "Constraints, functional mode"),
+                       ("hcu_shift.sdc", "Constraints, shift mode")):
         path = os.path.join(folder, name)
         sizes.append([f"``{name}``", kind, f"{os.path.getsize(path) / 1e6:.2f} MB" if os.path.exists(path) else "missing"])
 
@@ -147,6 +149,37 @@ def main():
         obstructions = " ".join(f"M{metal}" for metal in metals) or "no metal layer"
     macro_text = " and ".join(f"{count} ``{cell}`` macros" for cell, count in sorted(macros.items())) or "no macro"
     failures = next((line for line in reversed(check) if line.startswith("views_check:")), "no summary line")
+    verdicts = {}
+    tolerance = None
+    for line in check:
+        match = re.match(r"views_check: (pass|FAIL) ((?:slow|fast)_(?:setup|hold)_(?:inputs|outputs)) .*"
+                         r"\(tolerance (\S+)\)", line)
+        if match:
+            verdicts[match.group(2)] = match.group(1).lower()
+            tolerance = match.group(3)
+    slack_rows = []
+    for line in check:
+        match = re.fullmatch(r"views_check: slack (slow|fast) (setup|hold) (inputs|outputs) model (\S+) "
+                             r"compared (\S+) from (.+) difference (\S+) database (\S+)", line)
+        if match:
+            corner, side, group, model, compared, source, difference, database = match.groups()
+            slack_rows.append([{"slow": "SS", "fast": "FF"}[corner], side,
+                               "from the inputs" if group == "inputs" else "into the outputs",
+                               model, compared, source, difference,
+                               verdicts.get(f"{corner}_{side}_{group}", "not judged")])
+    if slack_rows:
+        slack_text = ("The check timed each model alone in ``sta``, in a wrapper, with the functional "
+                      "constraints, and compared its worst boundary slack with the figure below, in ps, "
+                      f"within {tolerance} ps. "
+                      "Paths into the outputs are compared with sign-off, which reports them apart. "
+                      "Sign-off gives a figure for the paths from the inputs only when its worst path "
+                      "starts at an input, and otherwise the database's own figure from the session that "
+                      "wrote the model is compared. The model reads hold into the outputs with the late "
+                      "clock-to-output delay, so do not take the output hold margin from it.\n\n"
+                      + table(["Corner", "Check", "Paths", "Model", "Compared", "Compared with", "Difference",
+                               "Result"], slack_rows))
+    else:
+        slack_text = "The check did not compare the models' slack, so no figure is given here."
 
     text = f"""HCU hand-off views
 ==================
@@ -199,6 +232,8 @@ load of {options.load:g} fF.
 
 {table(["Corner", "Clock", "Insertion", "Largest setup", "Largest hold", "Largest clock to output"], timing_rows)}
 
+{slack_text}
+
 The models are of functional mode, so ``scan_en`` and ``test_mode`` carry no
 arcs and must be held at 0. The asynchronous resets ``rst_n`` and
 ``reg_rst_n`` appear with a setup arc to their clock and no hold arc, which
@@ -214,10 +249,12 @@ Parasitics
 Constraints
 -----------
 
-``hcu.sdc`` was written by ``write_sdc`` after the functional constraints
-(``flow/sdc/func.sdc``) were read on the same database, with ``scan_en`` and
-``test_mode`` held at 0. {references} The written reason for each timing exception is in the
-functional constraints, which ``write_sdc`` does not copy.
+``hcu_func.sdc`` and ``hcu_shift.sdc`` were written by ``write_sdc`` after the
+functional constraints (``flow/sdc/func.sdc``) and the shift constraints
+(``flow/sdc/shift.sdc``) were read on the same database at SS. In functional mode
+``scan_en`` and ``test_mode`` are held at 0, and in shift mode at 1. {references} The
+written reason for each timing exception is in the source files, which
+``write_sdc`` does not copy.
 
 Netlist
 -------
