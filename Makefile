@@ -9,6 +9,12 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 BUILD := build
 
+# Routed layout that sign-off, the measurements and the views read: base
+# (the flow to the GDS) or eco (the timing ECO on the base layout)
+FINAL ?= base
+FINAL_RESULTS = $(BUILD)/flow/results/asap7/hcu/$(FINAL)
+FINAL_STAGE = $(if $(filter eco,$(FINAL)),eco,finish)
+
 help:
 	@echo "make test           checks run in CI: sign-off function groups, flow to global placement, early sign-off, floorplan check"
 	@echo "make bench          testbench runs on the RTL (sign-off groups lock, design, bench)"
@@ -102,16 +108,16 @@ SIGNOFF_SCRIPTS = four-state scan-shift measure views
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-signoff: finish
+signoff: $(FINAL_STAGE)
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 -D variant=$(FINAL) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || failed="$$failed signoff"; \
 	for target in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every part passed"
 
-signoff-record: finish
-	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out $(BUILD)/signoff/full
+signoff-record: $(FINAL_STAGE)
+	signoff run $(SIGNOFF_CONFIG) -j 8 -D variant=$(FINAL) --record --out $(BUILD)/signoff/full
 
 .PHONY: signoff signoff-record

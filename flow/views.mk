@@ -1,8 +1,8 @@
 # HCU hand-off views
 
 VIEWS_DIR := build/views
-VIEWS_ODB ?= build/flow/results/asap7/hcu/base/6_final.odb
-VIEWS_GDS ?= build/flow/results/asap7/hcu/base/6_final.gds
+VIEWS_ODB ?= $(FINAL_RESULTS)/6_final.odb
+VIEWS_GDS ?= $(FINAL_RESULTS)/6_final.gds
 VIEWS_SDC := flow/sdc/func.sdc
 VIEWS_SHIFT_SDC := flow/sdc/shift.sdc
 

@@ -7,10 +7,16 @@ design = "design.json"
 # times its usual time before it is stopped.
 patience = 4
 
+# The routed layout is the base flow's or the timing ECO's
+# (make signoff FINAL=eco passes -D variant=eco). Both share the synthesized
+# netlist.
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/results/asap7/hcu/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/hcu/base/6_final.odb"
-gds = "build/flow/results/asap7/hcu/base/6_final.gds"
+odb = "build/flow/results/asap7/hcu/$variant/6_final.odb"
+gds = "build/flow/results/asap7/hcu/$variant/6_final.gds"
 
 # Modes
 

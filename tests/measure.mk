@@ -2,7 +2,7 @@
 
 MEASURE_NAMES := port_register_skew region_utilization slvt_share forwarding_loop_slack
 MEASURE_DIR := build/measure
-MEASURE_ODB ?= build/flow/results/asap7/hcu/base/6_final.odb
+MEASURE_ODB ?= $(FINAL_RESULTS)/6_final.odb
 # The final database comes with the SPEF that the flow extracted from it.
 MEASURE_SPEF ?= $(if $(filter %6_final.odb,$(MEASURE_ODB)),$(MEASURE_ODB:.odb=.spef))
 

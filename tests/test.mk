@@ -1,6 +1,6 @@
 # Four-state reset check and scan shift simulation
 
-SCAN_ODB ?= build/flow/results/asap7/hcu/base/6_final.odb
+SCAN_ODB ?= $(FINAL_RESULTS)/6_final.odb
 SCAN_REPORT ?= build/flow/reports/asap7/hcu/base/scan_chains.txt
 
 .PHONY: four-state four-state-case scan-shift scan-shift-case
