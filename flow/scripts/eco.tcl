@@ -11,6 +11,19 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Take out fill and decap, so that new and resized cells find room
 remove_fillers
 
+# Rename each net that has the name of an instance. The tree's free-running
+# leaves give a buffer and its output net the same name, which a Verilog
+# netlist cannot hold. Renaming happens before the nets are recorded, so
+# their wires stay.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  $net rename "${name}_net"
+  incr renamed
+}
+puts "eco: $renamed nets renamed apart from instances"
+
 # Annotate every corner with the base flow's extraction of the routed
 # wires. Read once, the parasitics reach only the first corner, and
 # fast-corner hold is off. The placement estimate goes first, because the
