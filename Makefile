@@ -9,9 +9,10 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 BUILD := build
 
-# Routed layout that sign-off, the measurements and the views read: base
-# (the flow to the GDS) or eco (the timing ECO on the base layout)
-FINAL ?= base
+# Routed layout that sign-off, the measurements and the views read: eco
+# (the timing ECO on the base layout, the default) or base (the flow to the
+# GDS without it)
+FINAL ?= eco
 FINAL_RESULTS = $(BUILD)/flow/results/asap7/hcu/$(FINAL)
 FINAL_STAGE = $(if $(filter eco,$(FINAL)),eco,finish)
 

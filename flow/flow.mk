@@ -88,7 +88,8 @@ finish: route
 # through tee, which hides the exit status, so each result is checked by name.
 FLOW_ECO_RESULTS := $(FLOW_WORK)/results/asap7/hcu/eco
 # With the routed wires loaded, the ECO's router ran out of the machine's
-# 47 GB at 14 threads (49 GB when it was stopped), so it runs on 8.
+# 47 GB at 14 threads (49 GB when it was stopped), so it runs on 8. At 8 it
+# holds about 39 GB on this block (R5), so nothing heavy may run beside it.
 ORFS_ECO = $(ORFS_ROUTE) FLOW_VARIANT=eco HCU_ECO_SOURCE=../base HCU_ECO_ROUTE_ITERATIONS=8 NUM_CORES=8
 
 eco-repair: finish

@@ -163,3 +163,72 @@ Hold buffers by class (``make hold-buffers`` on the global-route database):
 Hold at global routing reads -6.8 ps after hold repair with its 10 ps margin.
 It was not read apart before routing, and the ECO's hold repair runs on the
 routed database with the extracted wires.
+
+Detailed routing
+----------------
+
+Detailed routing left no marker after iteration 4, in 38.7 minutes at
+14 threads with a peak of 42.7 GB (R2: 83 markers after iteration 4, in
+1 hour 46 minutes). The one-cut rail stacks leave the M3 tracks free that
+R2's four-cut landings blocked.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 44448.
+   [INFO DRT-0199]   Number of violations = 5349.
+   [INFO DRT-0199]   Number of violations = 3342.
+   [INFO DRT-0199]   Number of violations = 49.
+   [INFO DRT-0199]   Number of violations = 0.
+
+Sign-off of the routed base
+---------------------------
+
+The sign-off command was run on the base flow's routed database
+(``signoff run signoff/hcu.toml -D variant=base``, 6 jobs) beside the ECO,
+and stopped during its timing audits to give the ECO's router the memory.
+What it reported before it was stopped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - R2
+     - R5, base
+   * - Setup at SS, func
+     - -105.4 ps, 623 endpoints, -18.35 ns
+     - -28.3 ps, 408 endpoints, -3.25 ns
+   * - Hold at FF
+     - -0.56 ps, 1 endpoint
+     - -6.2 ps, 2 endpoints (TT -0.5 ps, 1 endpoint)
+   * - Slew over 320 ps at SS
+     - 55 pins
+     - 82 pins, worst 346.3 ps
+   * - Routing, DRC, LVS
+     - 83 markers, 4 shorts
+     - pass, pass, pass
+   * - Netlist checks (rtl, structure, crossings, equiv, power, gatesim)
+     - pass
+     - error, see below
+
+The worst setup path runs from the tag matcher's grant
+(``u_tag_match.m_grant[1]``) into an entry gate's enable
+(``u_tag_match.g_entry[20].u_entry_gate.u_icg_clone_5/ENA``), and the
+hold misses are two bits of lane 3's sum into the router completion queue.
+The slew misses are the clones' test enables and a group of cells on one
+long net (``_129126_/C``).
+
+Every check that reads the final netlist stopped on a name. The tree's
+free-running leaves give a buffer and its output net the same name
+(``clock_leaf_clk_0`` and 45 more), which Yosys refuses in a Verilog
+module:
+
+.. code-block:: text
+
+   ERROR: Cannot add cell `\clock_leaf_clk_0' because a signal with the same name was already created
+
+The parasitics check failed on 35 of the same nets, which the SPEF could
+not name apart. The cause is in ``cts_prepare.tcl``. It was not changed
+there in this run, because a new tree would rebuild the run from the tree
+on. The ECO renames each net that has an instance's name, before it records
+the routed nets, so their wires are kept (``eco: 46 nets renamed apart from
+instances``).

@@ -7,11 +7,10 @@ design = "design.json"
 # times its usual time before it is stopped.
 patience = 4
 
-# The routed layout is the base flow's or the timing ECO's
-# (make signoff FINAL=eco passes -D variant=eco). Both share the synthesized
-# netlist.
+# The routed layout is the timing ECO's (make signoff passes -D
+# variant=eco) or the base flow's. Both share the synthesized netlist.
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/asap7/hcu/base/1_2_yosys.v"
