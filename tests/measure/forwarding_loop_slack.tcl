@@ -65,14 +65,17 @@ foreach lane [lsort -integer [dict keys $lanes]] {
   }
   say [format "%4d %11d %16.1f %19d" $lane [llength $members] $slack $failing]
   if {![llength $worst] || $slack < [lindex $worst 0]} {
-    set worst [list $slack $lane [lindex $ends 0]]
+    set worst [list $slack $lane [get_full_name [get_property [lindex $ends 0] startpoint]] \
+      [get_full_name [get_property [lindex $ends 0] endpoint]]]
   }
 }
 
-# Show the worst path in full
-lassign $worst slack lane end
+# Show the worst path in full. Its ends are kept by name, because a later
+# find_timing_paths frees the path objects of the earlier ones, and reading
+# a freed one crashed OpenSTA (signal 11) on run R5's layout.
+lassign $worst slack lane start finish
 say "worst loop path, lane $lane:"
-report_checks -path_delay max -from [get_property $end startpoint] -to [get_property $end endpoint] \
+report_checks -path_delay max -from [get_pins $start] -to [get_pins $finish] \
   -format full_clock_expanded -fields {fanout cap slew} -digits 1
 
 set figure [format "%.1f ps (lane %d) at SS, clocks %s, parasitics from %s" $slack $lane \

@@ -57,8 +57,12 @@ done
 timeout 300 yosys -q -p "$liberty_reads write_verilog -noattr $work/cells.v" > "$work/cells.log" 2>&1 \
   || fail "yosys could not write the cell models, see $work/cells.log"
 
-cat > "$work/icg_cell.sv" <<'EOF'
-module ICGx1_ASAP7_75t_R (
+# Model every clock gate of the netlist. The kit's ICG cells share one
+# function (ENA or SE latched while CLK is low), whatever their drive.
+: > "$work/icg_cell.sv"
+for cell in $(grep -oE '^ +ICG[A-Za-z0-9_]+ ' "$work/hcu_scan.v" | sort -u); do
+  cat >> "$work/icg_cell.sv" <<EOF
+module $cell (
   input  logic CLK,
   input  logic ENA,
   input  logic SE,
@@ -74,7 +78,9 @@ module ICGx1_ASAP7_75t_R (
   assign GCLK = CLK & enable_latch;
 
 endmodule
+
 EOF
+done
 
 # every cell of the netlist needs a model
 missing=0
