@@ -107,8 +107,11 @@ stands and what has not.
        (run R1, the open flags at -148.8 ps behind a long scan wire); after
        R4's tree and repair the worst tag matcher endpoint reads -46.6 ps
        (``u_tag_match.reserved[3]``, placement estimate) and -53.1 ps after
-       global routing and repair (run R4, estimate); model
-       ``hcu_pipeline`` passes
+       global routing and repair (run R4, estimate); on R5's routed base the
+       worst sign-off path is stage A's grant into an entry gate's enable
+       (-28.3 ps), and after R5's ECO the worst path leaves stage A
+       (-22.0 ps, ``u_node_rx`` into ``u_accum``); model ``hcu_pipeline``
+       passes
    * - R9
      - The area under the macro columns is about 77% full with both
        completion queues, the node ingress, stage A and the tag matcher in it.
@@ -121,8 +124,9 @@ stands and what has not.
        63.4% (run P4), 23% to 57% and 63.6% (run R4); no global-route
        overflow (runs R1, R4); missed on R2's routed database (east band
        66.9%, south band 66.1%, south of the channel 68.6%), where 21,656
-       hold buffers had been added; R4 (13,350 hold buffers at global
-       routing) is not yet routed
+       hold buffers had been added; passes on R5's ECO layout (11,487
+       hold buffers at global routing and 556 more in the ECO): regions
+       30% to 64%, the densest 10 um bin 79.9%
    * - R10
      - ``reg_rdata`` launched by ``clk`` registers cannot be timed against its
        5 ns budget on ``reg_clk``.
@@ -135,7 +139,12 @@ stands and what has not.
        setup slack in the ``reg_clk`` group is +4,731.8 ps (``scan_out[16]``)
        and +4,754.2 ps at a ``reg_`` port (``reg_ack``), the worst hold
        slack +14.9 ps (a scan input of ``hold_wdata``) and +19.7 ps from a
-       ``reg_`` port (``req_pin``); not yet read on an extracted database
+       ``reg_`` port (``req_pin``); read again on their own on R5's ECO
+       database with its extracted SPEF at SS and FF: worst setup slack in
+       the ``reg_clk`` group +4,778.7 ps (``u_reg_rst_sync.stage1`` from
+       ``reg_rst_n``), worst hold slack +15.0 ps (the scan input of
+       ``hold_wdata[7]``) and +17.7 ps from a ``reg_`` port
+       (``hold_wdata[2]``)
    * - R11
      - The macro clock pins (50 fF per macro) on a leaf net take its slew past
        the 60 ps limit.

@@ -13,8 +13,10 @@ specified in the HCU interface page, and the floorplan and clocking in the
 Arganil-HCU block plan.
 
 The block is not signed off yet. Every measured figure on this page names the
-run that made it, and run R2 is the latest routed run with a full sign-off. The
-run that signs the block off will replace the figures marked R2.
+run that made it. Run R5 is the latest routed run with a full sign-off, on the
+timing ECO's layout. Figures marked R2 are from the earlier tree and grid and
+have not been measured again. The run that signs the block off will replace
+them.
 
 Outline and pins
 ----------------
@@ -67,29 +69,25 @@ insertion delay below. The port budgets count from the mean arrival at the
 block's registers, so a difference comes out of the time that you have outside
 the block.
 
-=======================================  ============  ============  ==============
+=======================================  ============  ============  ======================
 Insertion delay of ``clk``               SS            FF            Run
-=======================================  ============  ============  ==============
-Gated flip-flops, tree estimate          430.8 ps      not recorded  R2
-Free-running flip-flops, tree estimate   438.7 ps      not recorded  R2
-Macro clock pins, tree estimate          287.3 ps      not recorded  R2
-Mean at the registers, routed            387 ps        246.7 ps      R2, read by R3
-Mean, redesigned tree on R2's placement  about 338 ps  not yet run   R4
-=======================================  ============  ============  ==============
+=======================================  ============  ============  ======================
+Gated flip-flops, tree estimate          366.8 ps      not recorded  R5
+Free-running flip-flops, tree estimate   347.5 ps      not recorded  R5
+Mean at the registers, routed            326.8 ps      210.9 ps      R5 (SS on the ECO
+                                                                     layout, FF on the base)
+=======================================  ============  ============  ======================
 
-The routed means are the figures that the port budgets use. R2 has no record of
-them itself. The timing ECO of run R3 read both on R2's routed database, the FF
-mean after it had taken one delay buffer out of the free-running branch. The
-tree is being redesigned in run R4. The run that signs off replaces every
-figure in this table, and you can read its values at both corners from the
-clock tree path arcs of the ``clk`` pin in its Liberty models (see Hand-off
-views). For ``reg_clk``, R2's tree report shows 163.1 to 191.7 ps at SS on its
-worst-skew registers. Its ports have 5 ns of the 10 ns period outside the
-block.
+The routed means are the figures that the port budgets use. The SS mean was
+read by ``make measure`` on the ECO layout with its extracted SPEF, and the FF
+mean by the ECO's clock step on the routed base layout. You can also read both
+from the clock tree path arcs of the ``clk`` pin in the Liberty models (see
+Hand-off views). For ``reg_clk`` the mean at its 39 registers is 138.4 ps at SS
+(R5). Its ports have 5 ns of the 10 ns period outside the block.
 
 The budgets also assume that every port register is clocked within 44.45 ps (5%
-of the period) of the mean. R2 misses this with 51.4 ps at SS on 23 of its
-3,308 port registers, and the miss is open.
+of the period) of the mean. R5 misses this with 47.1 ps at SS on 8 of its 3,305
+port registers (``u_rtr_tx.tx_flit[395]``), and the miss is open.
 
 Port timing
 -----------
@@ -271,17 +269,18 @@ parasitics.
 ================================================  ===============  ===
 Figure                                            Value            Run
 ================================================  ===============  ===
-Power of one copy                                 96.1 mW          R2
-Eight macros, at the specification's 2.5 mW each  20 mW            R2
-Current on each rail at 0.7 V                     about 137 mA     R2
-Twelve copies at the same activity                about 1.15 W     R2
-Static drop on ``VDD`` from the bump points       4.75% (33.3 mV)  R2
-Static drop on ``VSS`` from the bump points       4.88% (34.1 mV)  R2
+Power of one copy                                 97.5 mW          R5
+Eight macros, at the specification's 2.5 mW each  20 mW            R5
+Current on each rail at 0.7 V                     about 139 mA     R5
+Twelve copies at the same activity                about 1.17 W     R5
+Static drop on ``VDD`` from the bump points       3.25% (22.8 mV)  R5
+Static drop on ``VSS`` from the bump points       3.48% (24.4 mV)  R5
 ================================================  ===============  ===
 
-The limit is 3% on each rail. R2 misses it at the macros, where both worst
-figures lie, with every standard cell under 3%, and the grid at the macros has
-been changed since. The run that signs off gives the figures that count.
+The limit is 3% on each rail. R5 misses it at standard cells beside the west
+macro column, where both worst figures lie. R2, before the grid change at the
+macros, read 4.75% and 4.88% at the macros. The run that signs off gives the
+figures that count.
 
 The drop is measured from bump points, not from every strap. Each rail has a
 50 um grid of 16 um pads centred on the die, with the ``VSS`` pads 25 um east
@@ -321,14 +320,14 @@ specify capture clocking or the timing of ``scan_en`` between shift and
 capture.
 
 ========================  ===========  =====================
-Chains                    Clock        Flops per chain in R2
+Chains                    Clock        Flops per chain in R5
 ========================  ===========  =====================
-0, 5, 10                  ``clk``      1,786
-1 to 4, 6 to 9, 11 to 15  ``clk``      1,787
+0, 8                      ``clk``      1,791
+1 to 7, 9 to 15           ``clk``      1,792
 16                        ``reg_clk``  37
 ========================  ===========  =====================
 
-The chains hold 28,626 flops in all (R2). ``SDFH`` has only an inverted output,
+The chains hold 28,707 of the 28,711 flops (R5). ``SDFH`` has only an inverted output,
 and each chain runs from one flop's ``QN`` to the next flop's scan input, so
 the data inverts at every flop. The scan shift simulation (``make scan-shift``)
 traces each chain through the final netlist and prints its length and whether
@@ -478,11 +477,11 @@ the early and the late arrival of the path. Do not take the output hold margin
 from the models. Time the chip's hold at the block's outputs flat from
 ``hcu.v`` and a SPEF, or keep the difference below as margin.
 
-Results on R2
+Results on R5
 ~~~~~~~~~~~~~
 
-The views of R2's routed database were checked against a sign-off timing run
-on the same database. Figures are in ps.
+The views of R5's ECO layout were checked against the sign-off run of the
+same layout (``make signoff``). Figures are in ps.
 
 .. list-table::
    :header-rows: 1
@@ -498,77 +497,76 @@ on the same database. Figures are in ps.
    * - SS
      - setup
      - inputs
-     - 14.1
-     - 1.4
+     - 43.0
+     - 19.1
      - database
-     - +12.6
+     - +23.9
      - pass
    * - SS
      - setup
      - outputs
-     - 85.0
-     - 88.1
+     - 53.8
+     - 57.3
      - sign-off ``output_setup/func/SS``
-     - -3.1
+     - -3.6
      - pass
    * - SS
      - hold
      - inputs
-     - 7.7
-     - 2.6
+     - 15.2
+     - 15.7
      - sign-off ``hold/func/SS``
-     - +5.1
+     - -0.4
      - pass
    * - SS
      - hold
      - outputs
-     - 131.2
-     - 88.1
+     - 125.8
+     - 85.1
      - sign-off ``output_hold/func/SS``
-     - +43.1
+     - +40.6
      - **fail**
    * - FF
      - setup
      - inputs
-     - 183.0
-     - 168.2
+     - 171.1
+     - 147.2
      - sign-off ``setup/func/FF``
-     - +14.9
+     - +23.9
      - pass
    * - FF
      - setup
      - outputs
-     - 176.7
-     - 177.7
+     - 187.4
+     - 189.5
      - sign-off ``output_setup/func/FF``
-     - -0.9
+     - -2.1
      - pass
    * - FF
      - hold
      - inputs
-     - 6.5
-     - -7.3
+     - 11.2
+     - -0.5
      - database
-     - +13.7
+     - +11.7
      - pass
    * - FF
      - hold
      - outputs
-     - 63.5
-     - 39.4
+     - 59.1
+     - 37.7
      - sign-off ``output_hold/func/FF``
-     - +24.0
+     - +21.4
      - pass
 
-Sign-off's worst setup path at SS is internal (-105.4 ps, into the lane 6
-sum), and so is its worst hold path at FF (-0.56 ps), so the database's input
-figures are compared there. At SS hold and FF setup the worst path inside the
-block starts at an input, and sign-off's own figure is compared. The database
-figures of the views sessions agree with sign-off's output items within
-0.8 ps.
+Sign-off's worst setup path at SS is internal (-22.0 ps, into the
+accumulator), and so is its worst hold path at FF (-0.08 ps), so the
+database's input figures are compared there. At SS hold and FF setup the
+worst path inside the block starts at an input, and sign-off's own figure is
+compared.
 
-The check fails on R2 at SS for hold into the outputs, where the model reads
-43.1 ps more than sign-off on ``node_tx_flit[228]``. At FF the same difference
-is 24.0 ps, 1 ps inside the tolerance. Both follow from the single late
-clock-to-output table described above, so the views of R2 do not pass the
-check.
+The check fails at SS for hold into the outputs, where the model reads
+40.6 ps more than sign-off on ``rtr_tx_flit[215]``. At FF the same path
+differs by 21.4 ps, inside the tolerance. Both follow from the single late
+clock-to-output table described above, so the views of R5 do not pass the
+check, as the views of R2 did not (43.1 ps at SS).

@@ -102,3 +102,13 @@ at SS with 5% derates and 27 ps setup uncertainty, functional mode.
      - none at global route
      - not run
      - 33,062
+   * - R5
+     - Buffered clock leaves, routed, timing ECO and a full sign-off
+       (``r08_buffered_leaf_route.rst``)
+     - GDS of the base flow and of the ECO, full sign-off of the ECO layout
+     - -22.0 (sign-off, extracted; base layout -28.3)
+     - -1.00
+     - -0.08 at FF (sign-off)
+     - none at global route
+     - base layout none; ECO layout 80 rule hits, 4 DRC errors, 1 short
+     - 33,062

@@ -232,3 +232,151 @@ there in this run, because a new tree would rebuild the run from the tree
 on. The ECO renames each net that has an instance's name, before it records
 the routed nets, so their wires are kept (``eco: 46 nets renamed apart from
 instances``).
+
+Timing ECO
+----------
+
+``make eco`` ran on the routed base at 8 threads. Its clock step moved no
+port register (mean arrival 326.3 ps at SS, 210.9 ps at FF) and split 44
+leaves whose flops read over 60 ps at SS with the routed wires (worst
+72.7 ps). Repair then found 75 slew misses (42 buffers), 687 setup
+endpoints and 498 hold endpoints:
+
+.. code-block:: text
+
+   eco: before repair
+   worst slack max -28.3
+   worst slack min -6.2
+   [INFO RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0032] Inserted 556 hold buffers.
+   eco: 724 instances added, 2581 nets to route again
+   eco: routing 2587 nets; 11554 routed nets near 1290 changed cells stay movable, 94278 are held
+
+Setup repair ended at -1.1 ps on the flow's own view, with the clones'
+test enables (``SE``) among the worst endpoints, which sign-off does not time
+at the core clock.
+
+The first ECO routing was killed by the kernel when the machine ran out of
+memory: its router grew to 31 GB in two minutes while the sign-off command
+ran beside it. Run alone, it held 39 GB at 8 threads and took 30 minutes
+with the report and the GDS. Its router reported one marker after eight
+iterations, an M2 short between ``_024693_`` and ``net15550``.
+
+Sign-off of the ECO layout
+--------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on commit 412ba06, which reads the
+ECO layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - R2
+     - R5, base
+     - R5, ECO
+   * - Setup at SS, func
+     - -105.4 ps, 623 endpoints, -18.35 ns
+     - -28.3 ps, 408 endpoints, -3.25 ns
+     - -22.0 ps, 178 endpoints, -1.00 ns
+   * - Hold at FF
+     - -0.56 ps, 1 endpoint
+     - -6.2 ps, 2 endpoints
+     - -0.08 ps, 1 endpoint
+   * - Slew over 320 ps (SS, FF)
+     - 55, 57 pins
+     - 82 pins at SS
+     - 4, 11 pins
+   * - IR drop, ``VDD`` and ``VSS``
+     - 4.75%, 4.88%
+     - not run
+     - 3.25%, 3.48%
+   * - Routing rule hits, DRC, LVS shorts
+     - 83 markers, not judged, 4
+     - none, pass, none
+     - 80, 4 errors, 1
+
+The worst setup path now runs from the node receiver's taken pointer
+(``u_node_rx.g_vc[0].taken_ptr[1]``) into the accumulator's value register
+(``u_accum.r_values[135]``). The hold miss is one bit of lane 6's sum into
+the router completion queue. The drop has moved from the macros to the
+standard cells beside the west macro column
+(``u_replicate.g_hold[0].u_hold_gate.u_icg_clone_27`` on ``VDD`` and
+``clkbuf_4_11__f_clk`` on ``VSS``).
+
+The ECO cost the layout its clean routing. The sign-off router check finds
+80 rule hits (corner spacing on M2 to M4, end-of-line keep-out and spacing on
+M3 to M5, one M4 spacing and the M2 short), and DRC finds 4 M4 spacing errors
+(``M4.S.2``) at (116.8, 126.4) um, each next to a net that the ECO routed
+again. The ECO's router reads the held nets as special wiring, and its own
+marker count did not include these spacings, so its one marker is not the
+layout's figure. The next ECO must leave every net a regular routed net for
+the router's last iterations, so that it checks the new wires against all
+the others.
+
+The clocks check reads 76.3 ps of clock-pin slew at TT on 24 pins (worst
+``u_link_rx.g_vc[1].g_entry[0].value[361]``), against 66.9 ps on 3 pins in
+R2, and 47.1 ps of port-register skew on 8 of 3,305 registers (R2 51.4 ps on
+23). The ECO split the leaves that read over 60 ps at SS on the base
+layout's extraction. Whether the 24 slow pins sit on split leaves or on
+leaves that the ECO left alone was not traced in this run.
+
+Sign-off's verdict, from the run's log:
+
+.. code-block:: text
+
+   SIGNOFF FAIL hcu (not signed off): 21 passed; failed: drc; open: routing, ir, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+DRC fails rather than stands open because its miss is new and has no
+pending row in the commit that was run; ``signoff/pending`` now lists it.
+
+The project's own checks
+------------------------
+
+``make signoff`` ran the project's checks after the sign-off command:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on R5
+   * - Four-state reset check
+     - pass, every reset order
+   * - Scan shift simulation
+     - failed first: no model for ``ICGx2_ASAP7_75t_L``, the drive of the
+       gate clones, because the script modelled only the RTL's
+       ``ICGx1_ASAP7_75t_R``; the script now models every ICG cell of the
+       netlist, and its run again is given in the README
+   * - Port register skew, region utilization, SLVT share
+     - pass (regions 30% to 63.7%, densest bin 79.9%, SLVT 3.5%)
+   * - Forwarding loop slack
+     - crashed first (signal 11) when it reported the worst path from a
+       path object that a later search had freed; the script now keeps the
+       path's ends by name, and reads +123.9 ps (lane 1)
+   * - Views check
+     - fails on output hold at SS (model 125.8 ps against sign-off's
+       85.1 ps, tolerance 25 ps); the other seven comparisons pass
+       (``doc/integration.rst``, Results on R5)
+
+The ``reg_clk`` paths were read on their own on the ECO layout with its SPEF
+at SS and FF: worst setup slack in the ``reg_clk`` group +4,778.7 ps, worst
+hold slack +15.0 ps, and +17.7 ps from a ``reg_`` port.
+
+Not run
+-------
+
+The release run (``signoff run signoff/hcu.toml --release``) was not made.
+The ECO was run once, and its routing misses are not yet repaired. The
+leaf naming in ``cts_prepare.tcl`` is not yet fixed at its cause. The base
+layout's sign-off was stopped before its clocks and timing audits.
+
+Next
+----
+
+- Route the ECO so that its last iterations see every net as a regular
+  routed net, and repair the rule hits and the short that sign-off finds.
+- Time the ECO's repair as sign-off does, with ``scan_en`` held at 0 in
+  ``func``, so that it does not spend its moves on the clones' test enables.
+- Split the slow leaves on the extracted figures at TT, and check the split
+  with a fresh extraction before routing.
+- Name the tree's leaf nets apart from their buffers in ``cts_prepare.tcl``.
