@@ -327,7 +327,7 @@ Chains                    Clock        Flops per chain in R5
 16                        ``reg_clk``  37
 ========================  ===========  =====================
 
-The chains hold 28,707 of the 28,711 flops (R5). The first stages of the 4 synchronizers are left out. ``SDFH`` has only an inverted output,
+The chains hold 28,707 of the 28,711 flops (R5). Four synchronizer first stages are left out (counted by ``make check-floorplan``). ``SDFH`` has only an inverted output,
 and each chain runs from one flop's ``QN`` to the next flop's scan input, so
 the data inverts at every flop. The scan shift simulation (``make scan-shift``)
 traces each chain through the final netlist and prints its length and whether
