@@ -375,6 +375,12 @@ Next
 
 - Route the ECO so that its last iterations see every net as a regular
   routed net, and repair the rule hits and the short that sign-off finds.
+  One trial ran ``detailed_route`` (8 threads, all 108,419 nets regular) on
+  the ECO's routed result. Its first iteration reworked the whole die, at
+  31.5 GB after 20%, and it stopped there on a pin without an access point
+  (``DRT-1231``, the test enable of ``u_node_rx.g_vc[1].g_entry[3].value[243]``).
+  The next attempt must give that net's wire up first, as the ECO's own
+  routing loop does.
 - Time the ECO's repair as sign-off does, with ``scan_en`` held at 0 in
   ``func``, so that it does not spend its moves on the clones' test enables.
 - Split the slow leaves on the extracted figures at TT, and check the split
