@@ -438,20 +438,31 @@ routing.
 
 Once the block is routed, a timing ECO (``flow/scripts/eco.tcl``, the flow
 stage ``eco``) works on the routed database with its own extraction, read at
-both corners. Two clock edits come first (``flow/scripts/eco_clock.tcl``).
+both corners. Three clock edits come first (``flow/scripts/eco_clock.tcl``).
 The free-running flip-flops sit below the delay chain at the root, and the
 chain is sized against the tree's wire estimate, which is slower than the
 routed gated branches, so after routing those flip-flops are clocked late.
 The ECO tries leaving out up to three of the chain's last delay buffers, and
 leaves out one more only where that gains over 1 ps of worst setup slack,
 because each one also moves the free-running port registers away from the
-mean and costs hold. A port register that is clocked
-more than 35 ps from the mean arrival, where the limit is 5% of the period
-(44.45 ps), is then moved to the leaf of its own branch, below the same clock
-gate and within 30 um, whose registers arrive nearest the mean, at most four
-to a leaf. After that come slew and capacitance repair, setup and hold repair
-with 10 ps margins, legalization of the new and resized cells only, and
-detailed routing of the nets that changed.
+mean and costs hold. The planned tree has no such chain, so this edit finds
+nothing to do on it. Each leaf whose flops read over 60 ps of clock slew at
+SS is then split: its flops are cut in halves along the longer side of their
+spread until no group has more than eight, and every group but the one
+nearest the leaf's driver gets a copy of the driver at its centre. Last, a
+port register that is clocked more than 30 ps from the mean arrival, where
+the limit is 5% of the period (44.45 ps), is moved to the leaf of its own
+branch, below the same clock gate and within 30 um, whose registers arrive
+nearest the mean, at most four to a leaf.
+
+After that come slew and capacitance repair, setup repair with ``scan_en``
+and ``test_mode`` held at 0 as in ``func`` and a 20 ps margin, slew repair
+again, and hold repair with a 15 ps margin and the test inputs free, so that
+shift paths are covered too. The new and resized cells are legalized with
+every other cell locked. The router then routes every signal net again from
+its guides, the base flow's for the untouched nets and new ones for the
+nets that changed, because routing only the changed nets against the others
+held as fixed metal left rule hits between the two (run R5).
 
 Resets
 ------

@@ -87,10 +87,13 @@ finish: route
 # the final report, 6_final.odb and the GDS. ORFS's run target pipes the log
 # through tee, which hides the exit status, so each result is checked by name.
 FLOW_ECO_RESULTS := $(FLOW_WORK)/results/asap7/hcu/eco
-# With the routed wires loaded, the ECO's router ran out of the machine's
-# 47 GB at 14 threads (49 GB when it was stopped), so it runs on 8. At 8 it
-# holds about 39 GB on this block (R5), so nothing heavy may run beside it.
-ORFS_ECO = $(ORFS_ROUTE) FLOW_VARIANT=eco HCU_ECO_SOURCE=../base HCU_ECO_ROUTE_ITERATIONS=8 NUM_CORES=8
+# Repair runs on 8 threads. The router routes every net again from its
+# guides, as the base flow's does, and gets 12 threads and the same
+# iteration cap: the base flow's router held 42.7 GB of the machine's 47 GB
+# at 14 threads (R5), so nothing heavy may run beside it.
+ORFS_ECO = $(ORFS_ROUTE) FLOW_VARIANT=eco HCU_ECO_SOURCE=../base NUM_CORES=8
+ORFS_ECO_ROUTE = $(ORFS_ROUTE) FLOW_VARIANT=eco HCU_ECO_SOURCE=../base \
+  HCU_ECO_ROUTE_ITERATIONS=9 NUM_CORES=12
 
 eco-repair: finish
 	$(call flow_stage,eco-repair,finish,flow/scripts/eco.tcl flow/scripts/eco_clock.tcl,\
@@ -102,7 +105,7 @@ eco: eco-repair
 	$(call flow_stage,eco,eco-repair,flow/scripts/eco_route.tcl,\
 	  run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
 	  && test -f $(FLOW_ECO_RESULTS)/6_1_fill.odb && $(ORFS_ECO) do-6_report do-gds,../eco/6_final.gds,\
-	  rm -f $(FLOW_ECO_RESULTS)/6_1_fill.odb && $(ORFS_ECO))
+	  rm -f $(FLOW_ECO_RESULTS)/6_1_fill.odb && $(ORFS_ECO_ROUTE))
 
 # Placed timing at SS, congestion and a picture of the layout
 reports: place

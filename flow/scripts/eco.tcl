@@ -81,15 +81,41 @@ foreach corner $::env(CORNERS) {
 global_route -start_incremental
 
 # Repair slew and capacitance, then setup and hold at both corners. The
-# margins cover the difference between this extraction and sign-off's.
+# margins cover the difference between this estimate and sign-off's
+# extraction. In run R5 the repair ended at -1.1 ps of setup and +10.0 ps of
+# hold, and sign-off read -22.0 ps and -0.08 ps.
+repair_design -slew_margin 15 -cap_margin 10 -verbose
+
+# Hold scan_en and test_mode at 0 for setup repair, as the functional mode
+# does. Left free, scan_en reaches the test enable of every clock gate, and in
+# run R5 the repair spent its moves on those paths, which neither mode times,
+# and cloned a buffer onto the scan_en tree over 100 um from its driver. Cloning
+# stays off, because a clone's input wire is known only from the placement
+# estimate.
 # On R2's database setup repair stops with GRT-0703 after 1,077 moves,
 # wherever the incremental route starts. The moves made up to then stand,
 # so the error is reported and the ECO goes on.
-repair_design -slew_margin 15 -cap_margin 10 -verbose
-if {[catch {repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 800 -verbose} message]} {
+set test_inputs [get_ports {scan_en test_mode}]
+set_case_analysis 0 $test_inputs
+if {[catch {repair_timing -setup -setup_margin 20 -repair_tns 100 -max_iterations 800 -skip_gate_cloning -verbose} message]} {
   puts "eco: setup repair stopped: $message"
 }
-repair_timing -hold -hold_margin 10 -setup_margin 0 -verbose
+unset_case_analysis $test_inputs
+
+# Repair slew again on the nets that setup repair loaded, with the test
+# inputs free, since a constant net has no transition. Hold repair then
+# covers the shift paths too.
+repair_design -slew_margin 15 -cap_margin 10 -verbose
+repair_timing -hold -hold_margin 15 -setup_margin 0 -verbose
+
+# Report the repaired slack as the functional mode times it
+set_case_analysis 0 $test_inputs
+puts "eco: after repair"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators
+unset_case_analysis $test_inputs
 
 # Legalize only new and resized cells: lock every other cell where it is
 set locked {}
@@ -124,9 +150,10 @@ foreach net [$block getNets] {
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $old_insts]}] instances added, $touched nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
-# Compute pin access for every cell, the new ones included. eco_route.tcl
-# holds the untouched nets as special wiring and routes with -no_pin_access,
-# because the router's own pin access would then skip their pins.
+# Compute pin access for every cell, the new ones included, before fill.
+# eco_route.tcl routes with it (-no_pin_access). The router's own pin access
+# on the filled result of R5 stopped on a scan flop's SE pin without an
+# access point (DRT-1231).
 pin_access
 
 # Save the repaired and legalized database. eco_route.tcl routes it in a

@@ -2,10 +2,10 @@
 
 # The port budgets count from the mean clock arrival over all registers, and
 # a port register may be clocked at most 5% of the period (44.45 ps) from
-# that mean. A register beyond 35 ps is moved to the leaf net of its own
+# that mean. A register beyond 30 ps is moved to the leaf net of its own
 # clock branch, below the same clock gate, whose registers arrive nearest
-# the mean. The 9 ps left cover the new wire and the rerouted leaf.
-set clock_offset_bar 35.0
+# the mean. The 14 ps left cover the new wire and the rerouted leaf.
+set clock_offset_bar 30.0
 set leaf_reach 30.0
 # A leaf takes at most four more registers, so that its own arrival and
 # slew stay near what the tree gave it.
@@ -181,9 +181,119 @@ if {$free_root eq ""} {
   puts "eco_clock: [$free_root getName] on [[lindex $chain_nets $best_skipped] getName], $best_skipped delay buffers left out"
 }
 
+# Split each leaf, a buffer or a clock gate, whose clock pins see a slow
+# transition. The limit is 60 ps at TT. In run R2 a leaf read 66.9 ps at TT
+# and under 80 ps at SS, because a leaf's slew is mostly wire and scales
+# little between corners, so the bar at SS is the limit itself. The sinks of
+# a leaf over it are cut in halves along the longer side of their spread,
+# at least once and until no group has more than eight. The group nearest
+# the driver stays on it, and every other group gets a copy of the driver, on
+# the same inputs, at its centre. In run R5 a single cut in halves left 24
+# pins over the limit at TT (76.3 ps at most), on leaves whose remaining
+# half still spanned 20 um and whose route to its far end made an 80 um
+# detour.
+set slew_bar 60.0
+set slow_leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set buffer [$driver getInst]
+  if {![regexp {^(BUF|ICG)} [[$buffer getMaster] getName]]} continue
+  set sinks {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![clock_flop [$inst getMaster]] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    set slew [get_property [get_pins "[$inst getName]/CLK"] slew_max_rise]
+    set worst [expr {max($worst, $slew)}]
+    lappend sinks $iterm
+  }
+  if {$worst > $slew_bar && [llength $sinks] > 1} {
+    lappend slow_leaves [list $net $buffer $sinks $worst]
+  }
+}
+set group_size 8
+
+# Cut a list of {iterm x y} in halves along the longer side until every
+# group has at most group_size sinks
+proc sink_groups {sinks size} {
+  if {[llength $sinks] <= $size} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set ordered [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $ordered] / 2}]
+  return [concat [sink_groups [lrange $ordered 0 [expr {$half - 1}]] $size] \
+    [sink_groups [lrange $ordered $half end] $size]]
+}
+
+set split 0
+set copies 0
+foreach leaf $slow_leaves {
+  lassign $leaf net buffer sinks worst
+  set located [lmap iterm $sinks {list $iterm {*}[[$iterm getInst] getLocation]}]
+  set groups [sink_groups $located [expr {min($group_size, ([llength $sinks] + 1) / 2)}]]
+
+  # Keep the group whose centre is nearest the driver
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set centres {}
+  set nearest 0
+  set nearest_distance -1
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+    set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+    if {$nearest_distance < 0 || $distance < $nearest_distance} {
+      set nearest [llength $centres]
+      set nearest_distance $distance
+    }
+    lappend centres [list $x $y]
+  }
+
+  # Add a copy of the driver at the centre of every other group
+  set index 0
+  foreach group $groups centre $centres {
+    if {$index == $nearest} {
+      incr index
+      continue
+    }
+    incr index
+    set name "eco_clock_split_$copies"
+    set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+    set copy_net [odb::dbNet_create $block "${name}_net"]
+    $copy_net setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      } elseif {[$iterm isOutputSignal]} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $copy_net
+      }
+    }
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation {*}$centre
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+  puts [format "eco_clock: %s split into %d groups of %d sinks, worst clock slew %.1f ps at SS" \
+    [$net getName] [llength $groups] [llength $sinks] $worst]
+  incr split
+}
+puts "eco_clock: $split clock leaves split, $copies drivers added"
+
 # Latency of each register of clk at each corner, midway between early and
 # late, and its mean: the figures that the port budgets count from, taken
-# from the same procedure as the constraints (at_mean_arrival)
+# from the same procedure as the constraints (at_mean_arrival). They are
+# measured after the splits, which move every leaf below a split gate. In run
+# R5 the registers were placed before the splits, none was then over 35 ps,
+# and sign-off found 8 over the limit at SS.
 source /opt/signoff/sdc.tcl
 lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
 if {![dict size $clock_means]} {
@@ -195,7 +305,10 @@ dict for {pin corners} $clock_pins {
   dict for {corner time} $corners {
     dict set times $corner [expr {$time * 1e12}]
   }
-  dict set arrivals [get_full_name [$pin instance]] $times
+  # Key by the database's name, which escapes the brackets of a bus index
+  # where the timer's name does not. Keyed by the timer's name, no indexed
+  # register was found, and the ECO of run R5 moved none.
+  dict set arrivals [[sta::sta_to_db_inst [$pin instance]] getName] $times
 }
 set mean {}
 dict for {corner time} $clock_means {
@@ -244,10 +357,16 @@ foreach net [$block getNets] {
 set moved 0
 set kept {}
 set added {}
+set checked 0
+set worst_offset 0.0
 dict for {name inst} [port_flops $block] {
   if {![dict exists $arrivals $name]} continue
-  if {[dict exists $reference_pins $name/CLK]} continue
+  incr checked
+  if {[dict exists $reference_pins "[string map {\\\[ \[ \\\] \]} $name]/CLK"]} continue
   set offset [clock_offset [dict get $arrivals $name]]
+  if {abs($offset) > abs($worst_offset)} {
+    set worst_offset $offset
+  }
   if {abs($offset) <= $clock_offset_bar} continue
   set clock_pin [$inst findITerm CLK]
   set net [$clock_pin getNet]
@@ -277,84 +396,9 @@ dict for {name inst} [port_flops $block] {
     $name [$net getName] $offset [$best getName] $best_offset]
   incr moved
 }
-puts [format "eco_clock: mean arrival %s ps, %d port registers moved, %d left: %s" \
-  [dict map {corner time} $mean {format %.1f $time}] $moved [llength $kept] [join $kept {, }]]
-
-# Split each leaf, a buffer or a clock gate, whose clock pins see a slow
-# transition. The limit is 60 ps at TT. In run R2 a leaf read 66.9 ps at TT
-# and under 80 ps at SS, because a leaf's slew is mostly wire and scales
-# little between corners, so the bar at SS is the limit itself. A leaf over
-# it gets a copy of its driver on the same inputs, which takes the half of
-# its sinks on the far side.
-set slew_bar 60.0
-set slow_leaves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set buffer [$driver getInst]
-  if {![regexp {^(BUF|ICG)} [[$buffer getMaster] getName]]} continue
-  set sinks {}
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![clock_flop [$inst getMaster]] || [[$iterm getMTerm] getName] ne "CLK"} continue
-    set slew [get_property [get_pins "[$inst getName]/CLK"] slew_max_rise]
-    set worst [expr {max($worst, $slew)}]
-    lappend sinks $iterm
-  }
-  if {$worst > $slew_bar && [llength $sinks] > 1} {
-    lappend slow_leaves [list $net $buffer $sinks $worst]
-  }
+if {!$checked} {
+  utl::error FLW 982 "eco_clock: no port register has a clock arrival"
 }
-set split 0
-foreach leaf $slow_leaves {
-  lassign $leaf net buffer sinks worst
+puts [format "eco_clock: mean arrival %s ps, %d port registers, worst %+.1f ps from the mean, %d moved, %d left: %s" \
+  [dict map {corner time} $mean {format %.1f $time}] $checked $worst_offset $moved [llength $kept] [join $kept {, }]]
 
-  # Cut the sinks along the longer side of their spread, at the median
-  set xs {}
-  set ys {}
-  foreach iterm $sinks {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set ordered [lsort -integer -index 1 [lmap iterm $sinks {list $iterm [lindex [[$iterm getInst] getLocation] $axis]}]]
-  lassign [$buffer getLocation] buffer_x buffer_y
-  set buffer_place [expr {$axis ? $buffer_y : $buffer_x}]
-  set half [expr {[llength $ordered] / 2}]
-  set low [lrange $ordered 0 [expr {$half - 1}]]
-  set high [lrange $ordered $half end]
-  set far [expr {abs([lindex $low 0 1] - $buffer_place) > abs([lindex $high end 1] - $buffer_place) ? $low : $high}]
-
-  # Add the buffer at the centre of the far half
-  set name "eco_clock_split_$split"
-  set copy [odb::dbInst_create $block [$buffer getMaster] $name]
-  set copy_net [odb::dbNet_create $block "${name}_net"]
-  $copy_net setSigType CLOCK
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-    } elseif {[$iterm isOutputSignal]} {
-      [$copy findITerm [[$iterm getMTerm] getName]] connect $copy_net
-    }
-  }
-  set sum_x 0
-  set sum_y 0
-  foreach pair $far {
-    set iterm [lindex $pair 0]
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-    $iterm disconnect
-    $iterm connect $copy_net
-  }
-  $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-  $copy setPlacementStatus PLACED
-  puts [format "eco_clock: %s split, %d of %d sinks to %s, worst clock slew %.1f ps at SS" \
-    [$net getName] [llength $far] [llength $sinks] $name $worst]
-  incr split
-}
-puts "eco_clock: $split clock leaves split"
