@@ -110,8 +110,8 @@ stands and what has not.
        global routing and repair (run R4, estimate); on R5's routed base the
        worst sign-off path is stage A's grant into an entry gate's enable
        (-28.3 ps), and after R5's ECO the worst path leaves stage A
-       (-22.0 ps, ``u_node_rx`` into ``u_accum``); model ``hcu_pipeline``
-       passes
+       (-22.0 ps, ``u_node_rx`` into ``u_accum``), -26.2 ps after R6's ECO
+       on the same path; model ``hcu_pipeline`` passes
    * - R9
      - The area under the macro columns is about 77% full with both
        completion queues, the node ingress, stage A and the tag matcher in it.
@@ -126,7 +126,9 @@ stands and what has not.
        66.9%, south band 66.1%, south of the channel 68.6%), where 21,656
        hold buffers had been added; passes on R5's ECO layout (11,487
        hold buffers at global routing and 556 more in the ECO): regions
-       30% to 64%, the densest 10 um bin 79.9%
+       30% to 64%, the densest 10 um bin 79.9%; passes on R6's ECO layout
+       (1,598 hold buffers in the ECO): regions 31.1% to 64.5%, the densest
+       bin 80.0%
    * - R10
      - ``reg_rdata`` launched by ``clk`` registers cannot be timed against its
        5 ns budget on ``reg_clk``.
@@ -144,7 +146,12 @@ stands and what has not.
        the ``reg_clk`` group +4,778.7 ps (``u_reg_rst_sync.stage1`` from
        ``reg_rst_n``), worst hold slack +15.0 ps (the scan input of
        ``hold_wdata[7]``) and +17.7 ps from a ``reg_`` port
-       (``hold_wdata[2]``)
+       (``hold_wdata[2]``); read again on R6's ECO database with its SPEF
+       at SS and FF: worst setup slack in the ``reg_clk`` group +4,756.2 ps
+       (``scan_out[16]``) and +4,767.0 ps at a ``reg_`` port
+       (``reg_rdata[15]``), worst hold slack +14.8 ps (the scan input of
+       ``hold_wdata[7]``) and +15.4 ps from a ``reg_`` port
+       (``hold_addr[4]``)
    * - R11
      - The macro clock pins (50 fF per macro) on a leaf net take its slew past
        the 60 ps limit.

@@ -13,7 +13,7 @@ specified in the HCU interface page, and the floorplan and clocking in the
 Arganil-HCU block plan.
 
 The block is not signed off yet. Every measured figure on this page names the
-run that made it. Run R5 is the latest routed run with a full sign-off, on the
+run that made it. Run R6 is the latest routed run with a full sign-off, on the
 timing ECO's layout. Figures marked R2 are from the earlier tree and grid and
 have not been measured again. The run that signs the block off will replace
 them.
@@ -74,20 +74,18 @@ Insertion delay of ``clk``               SS            FF            Run
 =======================================  ============  ============  ======================
 Gated flip-flops, tree estimate          366.8 ps      not recorded  R5
 Free-running flip-flops, tree estimate   347.5 ps      not recorded  R5
-Mean at the registers, routed            326.8 ps      210.9 ps      R5 (SS on the ECO
-                                                                     layout, FF on the base)
+Mean at the registers, routed            327.3 ps      211.1 ps      R6
 =======================================  ============  ============  ======================
 
-The routed means are the figures that the port budgets use. The SS mean was
-read by ``make measure`` on the ECO layout with its extracted SPEF, and the FF
-mean by the ECO's clock step on the routed base layout. You can also read both
+The routed means are the figures that the port budgets use. Both were read
+by sign-off's clocks check on the ECO layout. You can also read both
 from the clock tree path arcs of the ``clk`` pin in the Liberty models (see
-Hand-off views). For ``reg_clk`` the mean at its 39 registers is 138.4 ps at SS
-(R5). Its ports have 5 ns of the 10 ns period outside the block.
+Hand-off views). For ``reg_clk`` the mean at its 39 registers is 135.0 ps at SS
+(R6). Its ports have 5 ns of the 10 ns period outside the block.
 
 The budgets also assume that every port register is clocked within 44.45 ps (5%
-of the period) of the mean. R5 misses this with 47.1 ps at SS on 8 of its 3,305
-port registers (``u_rtr_tx.tx_flit[395]``), and the miss is open.
+of the period) of the mean. R6 meets this with 33.0 ps at SS
+(``u_link_tx.tx_flit[369]``).
 
 Port timing
 -----------
@@ -269,15 +267,15 @@ parasitics.
 ================================================  ===============  ===
 Figure                                            Value            Run
 ================================================  ===============  ===
-Power of one copy                                 97.5 mW          R5
-Eight macros, at the specification's 2.5 mW each  20 mW            R5
-Current on each rail at 0.7 V                     about 139 mA     R5
-Twelve copies at the same activity                about 1.17 W     R5
-Static drop on ``VDD`` from the bump points       3.25% (22.8 mV)  R5
-Static drop on ``VSS`` from the bump points       3.48% (24.4 mV)  R5
+Power of one copy                                 97.7 mW          R6
+Eight macros, at the specification's 2.5 mW each  20 mW            R6
+Current on each rail at 0.7 V                     about 140 mA     R6
+Twelve copies at the same activity                about 1.17 W     R6
+Static drop on ``VDD`` from the bump points       3.25% (22.7 mV)  R6
+Static drop on ``VSS`` from the bump points       3.55% (24.9 mV)  R6
 ================================================  ===============  ===
 
-The limit is 3% on each rail. R5 misses it at standard cells beside the west
+The limit is 3% on each rail. R6 misses it at standard cells beside the west
 macro column, where both worst figures lie. R2, before the grid change at the
 macros, read 4.75% and 4.88% at the macros. The run that signs off gives the
 figures that count.
@@ -320,14 +318,14 @@ specify capture clocking or the timing of ``scan_en`` between shift and
 capture.
 
 ========================  ===========  =====================
-Chains                    Clock        Flops per chain in R5
+Chains                    Clock        Flops per chain in R6
 ========================  ===========  =====================
 0, 8                      ``clk``      1,791
 1 to 7, 9 to 15           ``clk``      1,792
 16                        ``reg_clk``  37
 ========================  ===========  =====================
 
-The chains hold 28,707 of the 28,711 flops (R5). Four synchronizer first stages are left out (counted by ``make check-floorplan``). ``SDFH`` has only an inverted output,
+The chains hold 28,707 of the 28,711 flops (R6). Four synchronizer first stages are left out (counted by ``make check-floorplan``). ``SDFH`` has only an inverted output,
 and each chain runs from one flop's ``QN`` to the next flop's scan input, so
 the data inverts at every flop. The scan shift simulation (``make scan-shift``)
 traces each chain through the final netlist and prints its length and whether
@@ -477,11 +475,11 @@ the early and the late arrival of the path. Do not take the output hold margin
 from the models. Time the chip's hold at the block's outputs flat from
 ``hcu.v`` and a SPEF, or keep the difference below as margin.
 
-Results on R5
+Results on R6
 ~~~~~~~~~~~~~
 
-The views of R5's ECO layout were checked against the sign-off run of the
-same layout (``make signoff``). Figures are in ps.
+The views of R6's layout were checked against the sign-off run of the same
+layout (``make signoff`` from a clean checkout of da41cf4). Figures are in ps.
 
 .. list-table::
    :header-rows: 1
@@ -497,76 +495,78 @@ same layout (``make signoff``). Figures are in ps.
    * - SS
      - setup
      - inputs
-     - 43.0
-     - 19.1
+     - 61.4
+     - 33.3
      - database
-     - +23.9
-     - pass
+     - +28.1
+     - **fail**
    * - SS
      - setup
      - outputs
-     - 53.8
-     - 57.3
+     - 52.6
+     - 56.6
      - sign-off ``output_setup/func/SS``
-     - -3.6
+     - -4.0
      - pass
    * - SS
      - hold
      - inputs
-     - 15.2
-     - 15.7
+     - -12.1
+     - -15.0
      - sign-off ``hold/func/SS``
-     - -0.4
+     - +2.9
      - pass
    * - SS
      - hold
      - outputs
-     - 125.8
-     - 85.1
+     - 125.0
+     - 84.6
      - sign-off ``output_hold/func/SS``
-     - +40.6
+     - +40.4
      - **fail**
    * - FF
      - setup
      - inputs
-     - 171.1
-     - 147.2
+     - 190.5
+     - 162.9
      - sign-off ``setup/func/FF``
-     - +23.9
-     - pass
+     - +27.6
+     - **fail**
    * - FF
      - setup
      - outputs
-     - 187.4
-     - 189.5
+     - 189.0
+     - 191.1
      - sign-off ``output_setup/func/FF``
-     - -2.1
+     - -2.0
      - pass
    * - FF
      - hold
      - inputs
-     - 11.2
-     - -0.5
-     - database
-     - +11.7
+     - 3.7
+     - -1.8
+     - sign-off ``hold/func/FF``
+     - +5.5
      - pass
    * - FF
      - hold
      - outputs
-     - 59.1
-     - 37.7
+     - 59.2
+     - 37.6
      - sign-off ``output_hold/func/FF``
-     - +21.4
+     - +21.6
      - pass
 
-Sign-off's worst setup path at SS is internal (-22.0 ps, into the
-accumulator), and so is its worst hold path at FF (-0.08 ps), so the
-database's input figures are compared there. At SS hold and FF setup the
-worst path inside the block starts at an input, and sign-off's own figure is
-compared.
+Sign-off's worst setup path at SS is internal (-26.2 ps, into the
+accumulator), so the database's input figure is compared there. Its worst
+hold path at every corner starts at an input (``node_rx_flit[157]``), and so
+does its worst setup path at FF, so sign-off's own figures are compared.
 
-The check fails at SS for hold into the outputs, where the model reads
-40.6 ps more than sign-off on ``rtr_tx_flit[215]``. At FF the same path
-differs by 21.4 ps, inside the tolerance. Both follow from the single late
-clock-to-output table described above, so the views of R5 do not pass the
-check, as the views of R2 did not (43.1 ps at SS).
+The check fails three times. Hold into the outputs reads 40.4 ps more in the
+model than in sign-off at SS (``rtr_tx_flit[213]``), for the reason given
+above, as in R5 (40.6 ps) and R2 (43.1 ps). Setup from the inputs reads
+28.1 ps more at SS than the database, on a clock gate clone's enable
+(``rtr_rx_valid``), and 27.6 ps more at FF than sign-off, whose figure
+includes the input driver. In R5 both read 23.9 ps. The growth beyond the
+derate term has not been traced, so read the database figure that the check
+prints, not the model's, for the setup of the inputs.

@@ -112,3 +112,14 @@ at SS with 5% derates and 27 ps setup uncertainty, functional mode.
      - none at global route
      - base layout none; ECO layout 80 rule hits, 4 DRC errors, 1 short
      - 33,062
+   * - R6
+     - Timing ECO again on R5's routed base, every net routed again from
+       its guides, and a full sign-off from a clean checkout
+       (``r09_eco_reroute.rst``)
+     - GDS of the ECO, full sign-off
+     - -26.2 (sign-off, extracted)
+     - -0.98
+     - -15.0 at SS on one input (sign-off)
+     - none at global route
+     - no router marker; routing, DRC and LVS checks pass
+     - 33,062
