@@ -76,15 +76,22 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
-# Start the incremental global route after the clock edits, so that the
-# edited clock nets keep their guides and only lose their wires
+# Start the incremental global route after the clock edits. The edited
+# clock nets keep the base flow's guides, which eco_route.tcl clears and
+# routes again.
 global_route -start_incremental
 
 # Repair slew and capacitance, then setup and hold at both corners. The
 # margins cover the difference between this estimate and sign-off's
 # extraction. In run R5 the repair ended at -1.1 ps of setup and +10.0 ps of
 # hold, and sign-off read -22.0 ps and -0.08 ps.
-repair_design -slew_margin 15 -cap_margin 10 -verbose
+# The slew margin is 40%. At 15% the repair left 9 test enables of the
+# router receiver's clock-gate clones on the scan_en tree over the limit on
+# its own view, and sign-off read them at up to 345.7 ps (run R6). A trial
+# on R6's layout, not saved, cleared every slew miss at 40%, with 517
+# buffers in 551 nets and 262 cells resized.
+set slew_margin 40
+repair_design -slew_margin $slew_margin -cap_margin 10 -verbose
 
 # Hold scan_en and test_mode at 0 for setup repair, as the functional mode
 # does. Left free, scan_en reaches the test enable of every clock gate, and in
@@ -105,7 +112,7 @@ unset_case_analysis $test_inputs
 # Repair slew again on the nets that setup repair loaded, with the test
 # inputs free, since a constant net has no transition. Hold repair then
 # covers the shift paths too.
-repair_design -slew_margin 15 -cap_margin 10 -verbose
+repair_design -slew_margin $slew_margin -cap_margin 10 -verbose
 repair_timing -hold -hold_margin 15 -setup_margin 0 -verbose
 
 # Report the repaired slack as the functional mode times it

@@ -32,7 +32,7 @@ proc clock_branch {net} {
     }
     set inst [$driver getInst]
     if {![regexp {^BUF} [[$inst getMaster] getName]]} {
-      return [regsub {_clone_[0-9]+$} [$inst getName] {}]
+      return [regsub {(_clone_[0-9]+|_eco_copy_[0-9]+)+$} [$inst getName] {}]
     }
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal]} {
@@ -184,7 +184,7 @@ if {$free_root eq ""} {
 # Split each leaf, a buffer or a clock gate, whose clock pins see a slow
 # transition. The limit is 60 ps at TT. In run R2 a leaf read 66.9 ps at TT
 # and under 80 ps at SS, because a leaf's slew is mostly wire and scales
-# little between corners, so the bar at SS is the limit itself. The sinks of
+# little between corners, so the bar is read at SS. The sinks of
 # a leaf over it are cut in halves along the longer side of their spread,
 # at least once and until no group has more than eight. The group nearest
 # the driver stays on it, and every other group gets a copy of the driver, on
@@ -192,7 +192,17 @@ if {$free_root eq ""} {
 # pins over the limit at TT (76.3 ps at most), on leaves whose remaining
 # half still spanned 20 um and whose route to its far end made an 80 um
 # detour.
-set slew_bar 60.0
+# Where the leaf driver is a buffer behind a clock gate, each group gets a
+# copy of the gate as well as of the buffer, so that the gate drives one
+# buffer as the tree sized it. In run R6 the buffers alone were copied: the
+# ICGx2 u_node_rx.u_port_gate.u_icg_clone_15 then drove four leaf buffers
+# with 14.5 fF, sign-off read 91.6 ps of slew and 61.8 ps of delay on it,
+# and the port register below it missed input hold by 15.0 ps at SS.
+# The bar stands 5 ps under the limit, because a routed leaf can read slower
+# than its estimate here: in run R6 two clock pins of the router receiver's
+# entry 3 read 60.2 ps at TT after routing, over the limit that this step
+# used as its bar.
+set slew_bar 55.0
 set slow_leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -233,6 +243,7 @@ proc sink_groups {sinks size} {
 
 set split 0
 set copies 0
+set gate_copies 0
 foreach leaf $slow_leaves {
   lassign $leaf net buffer sinks worst
   set located [lmap iterm $sinks {list $iterm {*}[[$iterm getInst] getLocation]}]
@@ -254,6 +265,16 @@ foreach leaf $slow_leaves {
     lappend centres [list $x $y]
   }
 
+  # The clock gate above a leaf buffer, which is copied with it
+  set gate NULL
+  if {[regexp {^BUF} [[$buffer getMaster] getName]]} {
+    set above [[buffer_input $buffer] getNet]
+    set above_driver [expr {$above eq "NULL" ? "NULL" : [$above getFirstOutput]}]
+    if {$above_driver ne "NULL" && [regexp {^ICG} [[[$above_driver getInst] getMaster] getName]]} {
+      set gate [$above_driver getInst]
+    }
+  }
+
   # Add a copy of the driver at the centre of every other group
   set index 0
   foreach group $groups centre $centres {
@@ -273,6 +294,24 @@ foreach leaf $slow_leaves {
         [$copy findITerm [[$iterm getMTerm] getName]] connect $copy_net
       }
     }
+    if {$gate ne "NULL"} {
+      # A copy of the gate, on the gate's inputs, drives the buffer's copy
+      set gate_copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_eco_copy_$copies"]
+      set gate_net [odb::dbNet_create $block "[$gate getName]_eco_copy_${copies}_net"]
+      $gate_net setSigType CLOCK
+      foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$gate_copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        } elseif {[$iterm isOutputSignal]} {
+          [$gate_copy findITerm [[$iterm getMTerm] getName]] connect $gate_net
+        }
+      }
+      [buffer_input $copy] disconnect
+      [buffer_input $copy] connect $gate_net
+      $gate_copy setLocation {*}$centre
+      $gate_copy setPlacementStatus PLACED
+      incr gate_copies
+    }
     foreach sink $group {
       set iterm [lindex $sink 0]
       $iterm disconnect
@@ -286,7 +325,7 @@ foreach leaf $slow_leaves {
     [$net getName] [llength $groups] [llength $sinks] $worst]
   incr split
 }
-puts "eco_clock: $split clock leaves split, $copies drivers added"
+puts "eco_clock: $split clock leaves split, $copies drivers added, $gate_copies of them with a copy of their clock gate"
 
 # Latency of each register of clk at each corner, midway between early and
 # late, and its mean: the figures that the port budgets count from, taken
