@@ -127,3 +127,90 @@ Routing
 The router left no marker after iteration 7, in 57 minutes at 12 threads
 with a peak of 41.3 GB (R6: 8 iterations, 56 minutes, 43.2 GB). The wire
 is 1,004,443 um (R6: 1,002,550 um).
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean checkout of commit
+41348f0, whose stages it reused by their input keys. The release run
+(``signoff run signoff/hcu.toml --release -j 7``) ran beside it, from the
+same checkout into its own folder:
+
+.. code-block:: text
+
+   SIGNOFF FAIL hcu (not signed off): 23 passed; failed: routing, clocks, electrical; open: ir, slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   ERROR routing      5 of 6 items passed, 1270 s
+           error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 74 STEP 3042 ;; see .../signoff/full/routing/tile21-1.log
+   FAIL  clocks       16 of 17 items passed, 3808 s
+           fail pending/*: nothing fails under the pending row hcu:clocks: remove the row
+   FAIL  electrical   13 of 14 items passed, 576 s
+           fail pending/*: nothing fails under the pending row hcu:electrical: remove the row
+
+The routing check's rule tile was killed by the kernel for memory (12 GB
+for one tile) while the two sign-off runs shared the machine. The release
+run's routing check passed (6 of 6), and ``signoff run signoff/hcu.toml
+--only routing -j 4`` run alone afterwards, into its own folder, passed as
+well (``SIGNOFF PARTIAL ... 1 passed``). Two sign-off runs must not run side
+by side on this machine. The clock and slew checks failed only on their
+pending rows, under which nothing failed any more, and the rows were then
+removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - R6
+     - R7
+   * - Setup at SS, func
+     - -26.2 ps, 146 endpoints, -0.98 ns
+     - -27.5 ps, 201 endpoints, -1.50 ns
+   * - Hold
+     - -15.0 ps at SS, -4.4 ps at TT, -1.8 ps at FF, 1 endpoint
+     - +2.2 ps at SS, +2.1 ps at TT, -5.2 ps at FF on 23 endpoints
+   * - Slew over 320 ps
+     - 8 pins at SS, 9 at FF (345.7 ps)
+     - none (worst 266.7 ps at SS)
+   * - Clock-pin slew at TT
+     - 60.2 ps on 2 pins
+     - 50.3 ps, none over 60 ps
+   * - Port-register skew at SS
+     - 33.0 ps
+     - 34.6 ps (``u_link_tx.tx_flit[369]``), none over 44.45 ps
+   * - IR drop, ``VDD`` and ``VSS``
+     - 3.25%, 3.55%
+     - 3.27%, 3.59%
+   * - Routing, DRC, LVS
+     - pass
+     - pass (routing read alone, above)
+   * - Power at TT
+     - 97.7 mW
+     - 98.3 mW
+   * - Placed cells (sign-off's count)
+     - 109,587
+     - 110,481
+
+Both of R6's slew classes are closed: the 40% margin cleared the ``scan_en``
+tree, and the gate copies with the 55 ps bar took the worst clock-pin slew
+at TT to 50.3 ps. The input hold miss on ``node_rx_flit[157]`` is gone; the
+worst input hold is now +2.2 ps at SS (``node_rx_flit[160]``).
+
+The hold miss at FF is new, and its cause was read from sign-off's report
+and the netlists. Its worst path is a scan hop from the replicator's hold
+register ``u_replicate.g_hold[1].flit[103]`` into the link transmitter's
+``u_link_tx.tx_flit[104]``. The capturing gate ``u_link_tx.u_output_gate.
+u_icg_clone_40`` hangs on the tree leaf ``clkbuf_leaf_56_clk``, a
+``BUFx24`` whose net ``clknet_leaf_56_clk`` has 16 loads in the base
+netlist and 22 in the ECO's: six of the 212 gate copies landed on it. At FF
+it now drives 62.9 fF with 33.5 ps of delay, and the gate behind it reads
+37.6 ps, against 26.2 ps and 14.6 ps on the launching side. The capture
+clock is therefore about 57 ps later than the launch clock. The ECO's hold
+repair saw these paths at its 15 ps margin, because it estimated the gate
+copies' new clock wires from the placement. So copying a gate moves the
+load to the tree level above it, which the split does not yet account for.
+
+The setup miss moved from the node receiver's taken pointer to its header
+select (``u_node_rx.g_vc[1].g_header_head.header_select[0]``) into the tag
+matcher's occupied bit 9, one of the paths listed in R6. The ECO's setup
+repair ended at -2.1 ps on its own view, and sign-off reads -27.5 ps.
+
+The drop is R6's within 0.04 points, at the same place.
