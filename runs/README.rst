@@ -123,3 +123,14 @@ at SS with 5% derates and 27 ps setup uncertainty, functional mode.
      - none at global route
      - no router marker; routing, DRC and LVS checks pass
      - 33,062
+   * - R7
+     - Rebuild from an empty build folder, then the timing ECO with gate
+       copies in the leaf split and a 40% slew margin, and a full sign-off
+       from a clean checkout (``r10_gate_copy_split.rst``)
+     - GDS of the ECO, full sign-off, release run
+     - -27.5 (sign-off, extracted)
+     - -1.50
+     - -5.2 at FF on 23 endpoints (sign-off)
+     - none at global route
+     - no router marker; routing, DRC and LVS checks pass
+     - 33,062
