@@ -13,7 +13,7 @@ specified in the HCU interface page, and the floorplan and clocking in the
 Arganil-HCU block plan.
 
 The block is not signed off yet. Every measured figure on this page names the
-run that made it. Run R6 is the latest routed run with a full sign-off, on the
+run that made it. Run R7 is the latest routed run with a full sign-off, on the
 timing ECO's layout. Figures marked R2 are from the earlier tree and grid and
 have not been measured again. The run that signs the block off will replace
 them.
@@ -74,17 +74,17 @@ Insertion delay of ``clk``               SS            FF            Run
 =======================================  ============  ============  ======================
 Gated flip-flops, tree estimate          366.8 ps      not recorded  R5
 Free-running flip-flops, tree estimate   347.5 ps      not recorded  R5
-Mean at the registers, routed            327.3 ps      211.1 ps      R6
+Mean at the registers, routed            329.2 ps      212.8 ps      R7
 =======================================  ============  ============  ======================
 
 The routed means are the figures that the port budgets use. Both were read
 by sign-off's clocks check on the ECO layout. You can also read both
 from the clock tree path arcs of the ``clk`` pin in the Liberty models (see
-Hand-off views). For ``reg_clk`` the mean at its 39 registers is 135.0 ps at SS
-(R6). Its ports have 5 ns of the 10 ns period outside the block.
+Hand-off views). For ``reg_clk`` the mean at its 39 registers is 134.6 ps at SS
+(R7). Its ports have 5 ns of the 10 ns period outside the block.
 
 The budgets also assume that every port register is clocked within 44.45 ps (5%
-of the period) of the mean. R6 meets this with 33.0 ps at SS
+of the period) of the mean. R7 meets this with 34.6 ps at SS
 (``u_link_tx.tx_flit[369]``).
 
 Port timing
@@ -267,15 +267,15 @@ parasitics.
 ================================================  ===============  ===
 Figure                                            Value            Run
 ================================================  ===============  ===
-Power of one copy                                 97.7 mW          R6
-Eight macros, at the specification's 2.5 mW each  20 mW            R6
-Current on each rail at 0.7 V                     about 140 mA     R6
-Twelve copies at the same activity                about 1.17 W     R6
-Static drop on ``VDD`` from the bump points       3.25% (22.7 mV)  R6
-Static drop on ``VSS`` from the bump points       3.55% (24.9 mV)  R6
+Power of one copy                                 98.3 mW          R7
+Eight macros, at the specification's 2.5 mW each  20 mW            R7
+Current on each rail at 0.7 V                     about 140 mA     R7
+Twelve copies at the same activity                about 1.18 W     R7
+Static drop on ``VDD`` from the bump points       3.27% (22.9 mV)  R7
+Static drop on ``VSS`` from the bump points       3.59% (25.1 mV)  R7
 ================================================  ===============  ===
 
-The limit is 3% on each rail. R6 misses it at standard cells beside the west
+The limit is 3% on each rail. R7 misses it at standard cells beside the west
 macro column, where both worst figures lie. R2, before the grid change at the
 macros, read 4.75% and 4.88% at the macros. The run that signs off gives the
 figures that count.
@@ -318,14 +318,14 @@ specify capture clocking or the timing of ``scan_en`` between shift and
 capture.
 
 ========================  ===========  =====================
-Chains                    Clock        Flops per chain in R6
+Chains                    Clock        Flops per chain in R7
 ========================  ===========  =====================
 0, 8                      ``clk``      1,791
 1 to 7, 9 to 15           ``clk``      1,792
 16                        ``reg_clk``  37
 ========================  ===========  =====================
 
-The chains hold 28,707 of the 28,711 flops (R6). Four synchronizer first stages are left out (counted by ``make check-floorplan``). ``SDFH`` has only an inverted output,
+The chains hold 28,707 of the 28,711 flops (R7). Four synchronizer first stages are left out (counted by ``make check-floorplan``). ``SDFH`` has only an inverted output,
 and each chain runs from one flop's ``QN`` to the next flop's scan input, so
 the data inverts at every flop. The scan shift simulation (``make scan-shift``)
 traces each chain through the final netlist and prints its length and whether

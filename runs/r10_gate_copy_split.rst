@@ -214,3 +214,44 @@ matcher's occupied bit 9, one of the paths listed in R6. The ECO's setup
 repair ended at -2.1 ps on its own view, and sign-off reads -27.5 ps.
 
 The drop is R6's within 0.04 points, at the same place.
+
+Release run
+-----------
+
+``signoff run signoff/hcu.toml --release -j 7`` ran on the same checkout of
+41348f0 and layout, into its own folder, beside ``make signoff``:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 1747 s
+   SIGNOFF FAIL hcu (not signed off): 25 passed; failed: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Under the release bars nothing may be open, so the drop and slack misses
+fail outright. Its clock and slew checks failed only on the two pending
+rows that were stale (``nothing fails under the pending row``), as in
+``make signoff``. Release 1.0 is therefore not signed off.
+
+The project's own checks
+------------------------
+
+``make signoff`` ran them after the sign-off command, on the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on R7
+   * - Four-state reset check
+     - pass
+   * - Scan shift simulation
+     - pass, 17 chains (0 and 8 of 1,791 flops, chain 16 of 37, the others
+       of 1,792)
+   * - Port register skew
+     - pass, largest spread 52.4 ps (router interface) at SS
+   * - Region utilization
+     - **fail**: east band 65.2%, south band 65.2% against the plan's 65%
+       (R6: 64.5% at most); densest 10 um bin 82.0%, under its 85% bar
+   * - SLVT share
+     - pass, 3.4% of cells (3,804 of 110,481)
+   * - Forwarding loop slack
+     - pass, +112.1 ps (lane 3) at SS
