@@ -111,7 +111,9 @@ stands and what has not.
        worst sign-off path is stage A's grant into an entry gate's enable
        (-28.3 ps), and after R5's ECO the worst path leaves stage A
        (-22.0 ps, ``u_node_rx`` into ``u_accum``), -26.2 ps after R6's ECO
-       on the same path; model ``hcu_pipeline`` passes
+       on the same path, and -27.5 ps after R7's ECO, from the node
+       receiver's header select into the tag matcher's occupied bit 9;
+       model ``hcu_pipeline`` passes
    * - R9
      - The area under the macro columns is about 77% full with both
        completion queues, the node ingress, stage A and the tag matcher in it.
@@ -128,7 +130,9 @@ stands and what has not.
        hold buffers at global routing and 556 more in the ECO): regions
        30% to 64%, the densest 10 um bin 79.9%; passes on R6's ECO layout
        (1,598 hold buffers in the ECO): regions 31.1% to 64.5%, the densest
-       bin 80.0%
+       bin 80.0%; missed on R7's ECO layout (2,275 hold buffers, 424 clock
+       cells and the buffers of a 40% slew margin in the ECO): east and
+       south bands 65.2%, the densest bin 82.0%
    * - R10
      - ``reg_rdata`` launched by ``clk`` registers cannot be timed against its
        5 ns budget on ``reg_clk``.
