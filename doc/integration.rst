@@ -475,11 +475,11 @@ the early and the late arrival of the path. Do not take the output hold margin
 from the models. Time the chip's hold at the block's outputs flat from
 ``hcu.v`` and a SPEF, or keep the difference below as margin.
 
-Results on R6
+Results on R7
 ~~~~~~~~~~~~~
 
-The views of R6's layout were checked against the sign-off run of the same
-layout (``make signoff`` from a clean checkout of da41cf4). Figures are in ps.
+The views of R7's layout were checked against the sign-off run of the same
+layout (``make signoff`` from a clean checkout of 41348f0). Figures are in ps.
 
 .. list-table::
    :header-rows: 1
@@ -495,78 +495,80 @@ layout (``make signoff`` from a clean checkout of da41cf4). Figures are in ps.
    * - SS
      - setup
      - inputs
-     - 61.4
-     - 33.3
+     - 61.3
+     - 34.1
      - database
-     - +28.1
+     - +27.2
      - **fail**
    * - SS
      - setup
      - outputs
-     - 52.6
-     - 56.6
+     - 55.5
+     - 60.1
      - sign-off ``output_setup/func/SS``
-     - -4.0
+     - -4.6
      - pass
    * - SS
      - hold
      - inputs
-     - -12.1
-     - -15.0
+     - 4.5
+     - 2.2
      - sign-off ``hold/func/SS``
-     - +2.9
+     - +2.2
      - pass
    * - SS
      - hold
      - outputs
-     - 125.0
-     - 84.6
+     - 123.3
+     - 83.4
      - sign-off ``output_hold/func/SS``
-     - +40.4
+     - +39.9
      - **fail**
    * - FF
      - setup
      - inputs
-     - 190.5
-     - 162.9
+     - 194.8
+     - 167.3
      - sign-off ``setup/func/FF``
-     - +27.6
+     - +27.4
      - **fail**
    * - FF
      - setup
      - outputs
-     - 189.0
-     - 191.1
+     - 187.6
+     - 189.9
      - sign-off ``output_setup/func/FF``
-     - -2.0
+     - -2.3
      - pass
    * - FF
      - hold
      - inputs
-     - 3.7
-     - -1.8
-     - sign-off ``hold/func/FF``
-     - +5.5
+     - 5.7
+     - -8.2
+     - database
+     - +13.9
      - pass
    * - FF
      - hold
      - outputs
-     - 59.2
-     - 37.6
+     - 57.7
+     - 36.4
      - sign-off ``output_hold/func/FF``
-     - +21.6
+     - +21.4
      - pass
 
-Sign-off's worst setup path at SS is internal (-26.2 ps, into the
-accumulator), so the database's input figure is compared there. Its worst
-hold path at every corner starts at an input (``node_rx_flit[157]``), and so
-does its worst setup path at FF, so sign-off's own figures are compared.
+Sign-off's worst setup path at SS is internal (-27.5 ps, into the tag
+matcher), so the database's input figure is compared there, and so is its
+worst hold path at FF (-5.2 ps, a scan hop). Its worst hold path at SS
+starts at an input (``node_rx_flit[160]``), and so does its worst setup
+path at FF, so sign-off's own figures are compared.
 
-The check fails three times. Hold into the outputs reads 40.4 ps more in the
-model than in sign-off at SS (``rtr_tx_flit[213]``), for the reason given
-above, as in R5 (40.6 ps) and R2 (43.1 ps). Setup from the inputs reads
-28.1 ps more at SS than the database, on a clock gate clone's enable
-(``rtr_rx_valid``), and 27.6 ps more at FF than sign-off, whose figure
-includes the input driver. In R5 both read 23.9 ps. The growth beyond the
-derate term has not been traced, so read the database figure that the check
-prints, not the model's, for the setup of the inputs.
+The check fails three times, as on R6. Hold into the outputs reads 39.9 ps
+more in the model than in sign-off at SS (``rtr_tx_flit[213]``), for the
+reason given above, as in R6 (40.4 ps), R5 (40.6 ps) and R2 (43.1 ps).
+Setup from the inputs reads 27.2 ps more at SS than the database, on a
+clock gate clone's enable (``rtr_rx_valid``), and 27.4 ps more at FF than
+sign-off, whose figure includes the input driver (R6: 28.1 ps and 27.6 ps;
+R5: 23.9 ps). The growth beyond the derate term has not been traced, so
+read the database figure that the check prints, not the model's, for the
+setup of the inputs.

@@ -255,3 +255,36 @@ The project's own checks
      - pass, 3.4% of cells (3,804 of 110,481)
    * - Forwarding loop slack
      - pass, +112.1 ps (lane 3) at SS
+   * - Views check
+     - fails three of eight slack comparisons, as on R6: output hold at SS
+       (model +39.9 ps against sign-off), input setup at SS (+27.2 ps
+       against the database) and at FF (+27.4 ps against sign-off), with a
+       25 ps tolerance (``doc/integration.rst``, Results on R7); every
+       port, pin, layer and net comparison passes
+
+``make signoff`` ended with ``make signoff: failed: signoff measure views``.
+
+Not run
+-------
+
+A second ECO round on R7's layout was not run: each round routes the whole
+block again (57 minutes) and needs a full sign-off after it (about 85
+minutes with the project's checks). The ``reg_clk`` paths were not read on
+their own on R7's layout; design review finding R10 keeps R6's reading. The
+leaf naming in ``cts_prepare.tcl`` is not yet fixed at its cause (the ECO
+renamed 46 nets again).
+
+Next
+----
+
+- Hold at FF: when a split copies a gate, hang the copy on the tree leaf
+  with the most room, or upsize the loaded tree leaf, and let hold repair
+  read the copies' routed wires in a second, hold-only ECO round.
+- Region utilization: the ECO's 4,945 cells take the east and south bands
+  0.2 points over 65%. The gate copies (424 cells) and the slew buffers are
+  the new share; a hold-only round must not add to them there.
+- Setup: the ECO's repair cannot pass -2.1 ps on its own view. The worst
+  paths (node receiver's header select and taken pointer into the tag
+  matcher and the accumulator) need a change of logic or placement.
+- The drop needs a denser grid beside the west macro column, which comes
+  with a new floorplan.
