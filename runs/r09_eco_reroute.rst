@@ -219,7 +219,7 @@ The project's own checks
      - fails three of eight slack comparisons: output hold at SS (model
        +40.4 ps against sign-off), input setup at SS (+28.1 ps against the
        database) and at FF (+27.6 ps against sign-off), with a 25 ps
-       tolerance (``doc/integration.rst``, Results on R6)
+       tolerance (R6's table in ``doc/integration.rst``, since replaced by R7's)
 
 ``make signoff`` ended with ``make signoff: failed: signoff views``.
 
