@@ -9,12 +9,12 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 BUILD := build
 
-# Routed layout that sign-off, the measurements and the views read: eco
-# (the timing ECO on the base layout, the default) or base (the flow to the
-# GDS without it)
-FINAL ?= eco
+# Routed layout that sign-off, the measurements and the views read: eco2
+# (the second timing ECO round, the default), eco (the first round on the
+# base layout) or base (the flow to the GDS without either)
+FINAL ?= eco2
 FINAL_RESULTS = $(BUILD)/flow/results/asap7/hcu/$(FINAL)
-FINAL_STAGE = $(if $(filter eco,$(FINAL)),eco,finish)
+FINAL_STAGE = $(if $(filter eco eco2,$(FINAL)),$(FINAL),finish)
 
 help:
 	@echo "make test           checks run in CI: sign-off function groups, flow to global placement, early sign-off, floorplan check"
@@ -33,6 +33,9 @@ help:
 	@echo "make four-state     four-state simulation in Icarus: no control output unknown after each reset"
 	@echo "make scan-shift     shift a pattern through every scan chain of the final netlist (SCAN_ODB=...)"
 	@echo "make four-state-case | scan-shift-case   each check on its bad input, which it must reject"
+	@echo "make spef-case      the second ECO round's SPEF editing on a hand-written SPEF, with two bad inputs that it must reject"
+	@echo "make eco2           the second timing ECO round on the first round's routed layout, to its GDS"
+	@echo "make reg-clk-paths  the reg_clk paths of the final layout, read on their own"
 	@echo "make bumps          bump feed points for the drop analysis from the floorplan database"
 	@echo "make measure        port-register skew, region utilization, SLVT share and forwarding-loop slack (MEASURE_ODB=...)"
 	@echo "make measure-cases  each measurement on its bad input, which it must reject"
@@ -77,7 +80,7 @@ check-floorplan-global: place-global
 
 ci-flow: place-global
 	$(MAKE) --no-print-directory -k -j 3 --output-sync=target early-global check-floorplan-global check-floorplan-case \
-	  four-state four-state-case views-case measure-cases
+	  four-state four-state-case views-case measure-cases spef-case
 
 # Run the function groups beside the flow, then report both
 test:

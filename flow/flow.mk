@@ -58,7 +58,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route finish eco-repair eco reports early check-floorplan check-floorplan-case
+.PHONY: synth floorplan place cts grt route finish eco-repair eco eco2-repair eco2 reg-clk-paths reports early check-floorplan check-floorplan-case
 
 synth:
 	$(call flow_stage,synth,,$(FLOW_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb)
@@ -106,6 +106,34 @@ eco: eco-repair
 	  run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
 	  && test -f $(FLOW_ECO_RESULTS)/6_1_fill.odb && $(ORFS_ECO) do-6_report do-gds,../eco/6_final.gds,\
 	  rm -f $(FLOW_ECO_RESULTS)/6_1_fill.odb && $(ORFS_ECO_ROUTE))
+
+# Second timing ECO round on the routed result of the first, written as
+# the flow variant eco2. eco2.tcl reads the first round's extraction, splits
+# the tree leaves that the first round's gate copies loaded (eco_leaf.tcl),
+# repairs, takes out the hold buffers that are no longer needed and writes
+# 6_0_eco.odb; eco_route.tcl routes it as in the first round.
+FLOW_ECO2_RESULTS := $(FLOW_WORK)/results/asap7/hcu/eco2
+ORFS_ECO2 = $(ORFS_ROUTE) FLOW_VARIANT=eco2 HCU_ECO_SOURCE=../eco NUM_CORES=8
+ORFS_ECO2_ROUTE = $(ORFS_ROUTE) FLOW_VARIANT=eco2 HCU_ECO_SOURCE=../eco \
+  HCU_ECO_ROUTE_ITERATIONS=9 NUM_CORES=12
+
+eco2-repair: eco
+	$(call flow_stage,eco2-repair,eco,flow/scripts/eco2.tcl flow/scripts/eco_leaf.tcl flow/scripts/spef_drop_nets.py,\
+	  run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco2.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  && test -f $(FLOW_ECO2_RESULTS)/6_0_eco.odb,../eco2/6_0_eco.odb,\
+	  rm -f $(FLOW_ECO2_RESULTS)/6_0_eco.odb && $(ORFS_ECO2))
+
+eco2: eco2-repair
+	$(call flow_stage,eco2,eco2-repair,flow/scripts/eco_route.tcl,\
+	  run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
+	  && test -f $(FLOW_ECO2_RESULTS)/6_1_fill.odb && $(ORFS_ECO2) do-6_report do-gds,../eco2/6_final.gds,\
+	  rm -f $(FLOW_ECO2_RESULTS)/6_1_fill.odb && $(ORFS_ECO2_ROUTE))
+
+# The reg_clk paths of the final layout, read on their own (review finding
+# R10), into the final variant's log reg_clk_paths.log
+reg-clk-paths: $(FINAL_STAGE)
+	$(ORFS_ROUTE) FLOW_VARIANT=$(FINAL) NUM_CORES=4 run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/reg_clk_paths.tcl \
+	  RUN_LOG_NAME_STEM=reg_clk_paths
 
 # Placed timing at SS, congestion and a picture of the layout
 reports: place

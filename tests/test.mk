@@ -40,3 +40,10 @@ scan-shift-case:
 	  echo "scan-shift-case: FAIL (the check did not reject chain 5 alone, see $$log)"; exit 1; \
 	fi; \
 	echo "scan-shift-case: PASS, the trace and the shift named chain 5"
+
+# The SPEF editing script of the second ECO round on a hand-written SPEF:
+# one good edit, and an absent net and a join to an absent pin, which it
+# must reject
+.PHONY: spef-case
+spef-case:
+	sh tests/spef_case.sh build/spef_case
