@@ -113,7 +113,11 @@ stands and what has not.
        (-22.0 ps, ``u_node_rx`` into ``u_accum``), -26.2 ps after R6's ECO
        on the same path, and -27.5 ps after R7's ECO, from the node
        receiver's header select into the tag matcher's occupied bit 9;
-       model ``hcu_pipeline`` passes
+       a second ECO round (run R8) split the tree leaves that R7's gate
+       copies had loaded and repaired to +0.1 ps on its own view, but the
+       tree nets above the split leaves were routed anew and sign-off read
+       -43.0 ps, from the same header select into the tag matcher's
+       ``m_header_in[7]``; model ``hcu_pipeline`` passes
    * - R9
      - The area under the macro columns is about 77% full with both
        completion queues, the node ingress, stage A and the tag matcher in it.
@@ -132,7 +136,9 @@ stands and what has not.
        (1,598 hold buffers in the ECO): regions 31.1% to 64.5%, the densest
        bin 80.0%; missed on R7's ECO layout (2,275 hold buffers, 424 clock
        cells and the buffers of a 40% slew margin in the ECO): east and
-       south bands 65.2%, the densest bin 82.0%
+       south bands 65.2%, the densest bin 82.0%; missed on R8's layout
+       (30 leaf buffers, 126 hold buffers and 43 setup buffers more): east
+       and south bands 65.3%, the densest bin 82.0%
    * - R10
      - ``reg_rdata`` launched by ``clk`` registers cannot be timed against its
        5 ns budget on ``reg_clk``.
@@ -155,7 +161,13 @@ stands and what has not.
        (``scan_out[16]``) and +4,767.0 ps at a ``reg_`` port
        (``reg_rdata[15]``), worst hold slack +14.8 ps (the scan input of
        ``hold_wdata[7]``) and +15.4 ps from a ``reg_`` port
-       (``hold_addr[4]``)
+       (``hold_addr[4]``); read again on their own on R7's ECO layout
+       with its SPEF at SS and FF (``make reg-clk-paths FINAL=eco``):
+       worst setup slack in the ``reg_clk`` group +4,765.2 ps
+       (``scan_out[16]``) and +4,778.9 ps at a ``reg_`` port
+       (``reg_rdata[15]``), worst hold slack +14.5 ps at FF
+       (``hold_addr[4]`` from ``reg_addr[4]``), which is also the worst
+       from a ``reg_`` port
    * - R11
      - The macro clock pins (50 fF per macro) on a leaf net take its slew past
        the 60 ps limit.

@@ -134,3 +134,14 @@ at SS with 5% derates and 27 ps setup uncertainty, functional mode.
      - none at global route
      - no router marker; routing, DRC and LVS checks pass
      - 33,062
+   * - R8
+     - Second ECO round on R7's layout: the tree leaves that the gate copies
+       loaded split, repaired on R7's extraction
+       (``r11_leaf_split.rst``)
+     - GDS of the second round, full sign-off
+     - -43.0 (sign-off, extracted)
+     - -1.62
+     - -28.4 at FF on 8 endpoints (sign-off)
+     - none at global route
+     - no router marker; routing, DRC and LVS checks pass
+     - 33,062
