@@ -154,13 +154,60 @@ foreach inst $locked {
 }
 check_placement
 
-# Remove the wires and guides of every net whose pins changed or moved, so
-# that eco_route.tcl routes it again, globally and then in detail
+# The tree nets above the split leaves keep their wires and guides, so that
+# eco_route.tcl routes them again along their old guides, and the timing
+# that this round repaired on, their extraction, still holds. Each guide
+# that reaches the old leaf buffer's input is widened to the copy's input
+# beside it. In a first run of this round (run R8) these nets lost their
+# guides and were routed globally anew: clknet_4_12__leaf_clk went from
+# 181 um to 88 um of wire, the replicator's hold register below it was
+# clocked 44 ps earlier at FF than on R7, and sign-off read -28.4 ps of
+# hold there and -43.0 ps of setup.
+# A guide reaches the old input when it lies within one routing cell of
+# its centre: an input pin can stand across the edge of the cell whose
+# guides serve it (clkbuf_leaf_0_clk's by 75 nm).
+set guide_reach [expr {round(0.6 * [$block getDbUnitsPerMicron])}]
+set upper_nets {}
+set widened 0
+foreach join $leaf_copy_inputs {
+  lassign $join upper copy_pin old_pin
+  dict set upper_nets $upper 1
+  set net [$block findNet $upper]
+  lassign [split $copy_pin :] copy_name copy_term
+  lassign [split $old_pin :] old_name old_term
+  set copy_box [[[$block findInst $copy_name] findITerm $copy_term] getBBox]
+  set old_box [[[$block findInst $old_name] findITerm $old_term] getBBox]
+  set x [expr {([$old_box xMin] + [$old_box xMax]) / 2}]
+  set y [expr {([$old_box yMin] + [$old_box yMax]) / 2}]
+  set reached 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set off_x [expr {max(0, [$box xMin] - $x, $x - [$box xMax])}]
+    set off_y [expr {max(0, [$box yMin] - $y, $y - [$box yMax])}]
+    if {$off_x + $off_y > $guide_reach} continue
+    set wide [odb::Rect]
+    $wide init [expr {min([$box xMin], [$copy_box xMin], [$old_box xMin])}] \
+      [expr {min([$box yMin], [$copy_box yMin], [$old_box yMin])}] \
+      [expr {max([$box xMax], [$copy_box xMax], [$old_box xMax])}] \
+      [expr {max([$box yMax], [$copy_box yMax], [$old_box yMax])}]
+    odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] $wide [$guide isCongested]
+    incr reached
+  }
+  if {!$reached} {
+    utl::error FLW 993 "eco2: no guide of $upper reaches $old_pin, so $copy_pin could not be routed along them"
+  }
+  incr widened $reached
+}
+puts "eco2: [dict size $upper_nets] tree nets above the split leaves keep their guides, $widened guides widened to [llength $leaf_copy_inputs] new leaf inputs"
+
+# Remove the wires and guides of every other net whose pins changed or
+# moved, so that eco_route.tcl routes it again, globally and then in detail
 set touched 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+  if {[dict exists $upper_nets $name]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
