@@ -117,7 +117,9 @@ stands and what has not.
        copies had loaded and repaired to +0.1 ps on its own view, but the
        tree nets above the split leaves were routed anew and sign-off read
        -43.0 ps, from the same header select into the tag matcher's
-       ``m_header_in[7]``; model ``hcu_pipeline`` passes
+       ``m_header_in[7]``, and -41.8 ps on the same path with those tree
+       nets kept as routed (run R9, sign-off of slack and slew only);
+       model ``hcu_pipeline`` passes
    * - R9
      - The area under the macro columns is about 77% full with both
        completion queues, the node ingress, stage A and the tag matcher in it.
@@ -167,7 +169,10 @@ stands and what has not.
        (``scan_out[16]``) and +4,778.9 ps at a ``reg_`` port
        (``reg_rdata[15]``), worst hold slack +14.5 ps at FF
        (``hold_addr[4]`` from ``reg_addr[4]``), which is also the worst
-       from a ``reg_`` port
+       from a ``reg_`` port; read again on their own on R9's layout
+       (``make reg-clk-paths``): +4,766.2 ps (``scan_out[16]``),
+       +4,779.5 ps at a ``reg_`` port (``reg_rdata[15]``), worst hold
+       +14.3 ps at FF (``hold_addr[4]`` from ``reg_addr[4]``)
    * - R11
      - The macro clock pins (50 fF per macro) on a leaf net take its slew past
        the 60 ps limit.
