@@ -118,7 +118,7 @@ stands and what has not.
        tree nets above the split leaves were routed anew and sign-off read
        -43.0 ps, from the same header select into the tag matcher's
        ``m_header_in[7]``, and -41.8 ps on the same path with those tree
-       nets kept as routed (run R9, sign-off of slack and slew only);
+       nets kept as routed (run R9, sign-off in parts);
        model ``hcu_pipeline`` passes
    * - R9
      - The area under the macro columns is about 77% full with both

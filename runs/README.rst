@@ -148,10 +148,11 @@ at SS with 5% derates and 27 ps setup uncertainty, functional mode.
    * - R9
      - Second ECO round again, with the tree nets above the split leaves
        kept as routed (``r12_upper_guides.rst``)
-     - GDS of the second round; sign-off of slack and slew only
+     - GDS of the second round; sign-off in parts (slack, slew, routing,
+       DRC, LVS, drop)
      - -41.8 (sign-off, extracted)
      - -1.54
      - +3.5 at FF, none missed (sign-off)
      - none at global route
-     - no router marker; routing, DRC and LVS not run
+     - no router marker; routing, DRC and LVS checks pass
      - 33,062

@@ -55,10 +55,10 @@ The router connected the 30 copies along the widened guides and left no
 marker after iteration 7, in 49 minutes at 12 threads with a peak of
 43.6 GB.
 
-Sign-off, slack and slew only
------------------------------
+Sign-off in parts
+-----------------
 
-The session's time allowed only part of a sign-off:
+The session's time allowed only parts of a sign-off:
 ``signoff run signoff/hcu.toml --only slack,electrical -D variant=eco2 -j 8``
 from a clean checkout of 282c282, into its own folder, with nothing else
 running:
@@ -103,9 +103,35 @@ estimate; R7's first round showed the same gap (-2.1 ps on its view,
 data path's repaired nets, whose routed wire the view does not hold. The
 path was not read net by net in this session.
 
-Not run on R9: the other sign-off checks (routing, DRC, LVS, drop, clocks
-and the rest), the project's measurements, the scan shift simulation and the
-views. The clock tree above the leaves and the placement of all but the new
+A second part, ``signoff run signoff/hcu.toml --only routing,drc,lvs,ir
+-D variant=eco2 -j 6`` into its own folder, ran beside the CI run:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 216 s
+   PASS  routing      6 of 6 items passed, 1106 s
+   PASS  drc          3 of 3 items passed, 1196 s
+   OPEN  ir           0 of 2 items passed, 1264 s
+           fail drop/VDD: 3.2666 % (at most 3), 22.9 mV at u_replicate.g_hold[0].u_hold_gate.u_icg_clone_27 (67.095, 176.85)
+           fail drop/VSS: 3.5956 % (at most 3), 25.2 mV at clkbuf_4_11__f_clk (53.136, 189.54)
+
+``make measure`` on R9's layout:
+
+.. code-block:: text
+
+   port_register_skew: PASS largest spread 53.9 ps (link) at SS, parasitics from spef
+   region_utilization: east band                   5368       8223         65.3%    62%
+   region_utilization: south band                  5891       9021         65.3%    62%
+   region_utilization: FAIL densest bin 82.0% at (70, 140) um 0 of 330 bins above the bar of 85%, regions above 65%: east band, south band
+   slvt_share: PASS 3.6% (3974 of 110741 cells)
+   forwarding_loop_slack: PASS 109.5 ps (lane 3) at SS, clocks propagated, parasitics from spef
+
+Not run on R9: the other sign-off checks (clocks with the port skew and
+clock-pin slew, the constraint audit, the function groups and the rest),
+the four-state check, the scan shift simulation and the views. The clock
+tree above the leaves and the placement of all but the new and resized
+cells are R8's, whose full sign-off passed the clock checks, but that is
+not a check of R9. The clock tree above the leaves and the placement of all but the new
 and resized cells are R7's and R8's, whose full sign-offs passed routing,
 DRC, LVS and the clock checks, but that is not a check of R9.
 
@@ -129,3 +155,7 @@ Next
   placement.
 - A full ``make signoff`` of R9's layout, which ``make signoff`` now reads
   by default.
+
+CI (``.ci/run`` with an empty ``HOME``) passed on 282c282 in 1,123 s, 2
+passed and 0 failed, beside the second part of this sign-off; the commits
+after it change records, the README and ``signoff/pending`` only.
