@@ -99,9 +99,10 @@ matcher's ``m_header_in[7]``. The round's setup repair ended at +0.1 ps on
 its own view, in which every net that the repair changed is a placement
 estimate; R7's first round showed the same gap (-2.1 ps on its view,
 -27.5 ps at sign-off). The split made the launching leaf faster on the view
-(setup -27.5 to -20.9 ps before repair), so the remaining miss lies in the
-data path's repaired nets, whose routed wire the view does not hold. The
-path was not read net by net in this session.
+(setup -27.5 to -20.9 ps before repair). The gap between the view and
+sign-off is taken, by reasoning from R7's equal gap and not from a reading
+of the path net by net, which was not done in this session, to lie in the
+data path's repaired nets, whose routed wire the view does not hold.
 
 A second part, ``signoff run signoff/hcu.toml --only routing,drc,lvs,ir
 -D variant=eco2 -j 6`` into its own folder, ran beside the CI run:
@@ -128,12 +129,9 @@ A second part, ``signoff run signoff/hcu.toml --only routing,drc,lvs,ir
 
 Not run on R9: the other sign-off checks (clocks with the port skew and
 clock-pin slew, the constraint audit, the function groups and the rest),
-the four-state check, the scan shift simulation and the views. The clock
-tree above the leaves and the placement of all but the new and resized
-cells are R8's, whose full sign-off passed the clock checks, but that is
-not a check of R9. The clock tree above the leaves and the placement of all but the new
-and resized cells are R7's and R8's, whose full sign-offs passed routing,
-DRC, LVS and the clock checks, but that is not a check of R9.
+the four-state check, the scan shift simulation and the views. The tree
+above the leaves is routed along R7's guides, and R7's and R8's full
+sign-offs passed the clock checks, but that is not a check of R9.
 
 The ``reg_clk`` paths
 ---------------------
