@@ -155,5 +155,8 @@ Next
   by default.
 
 CI (``.ci/run`` with an empty ``HOME``) passed on 282c282 in 1,123 s, 2
-passed and 0 failed, beside the second part of this sign-off; the commits
-after it change records, the README and ``signoff/pending`` only.
+passed and 0 failed, beside the second part of this sign-off, and on
+291be2a in 1,207 s with the machine otherwise idle. That is over the
+20-minute bar; the same test took 987 s before this session, and the only
+test added, ``spef-case``, takes under a second. The cause was not looked
+into, and the time is a listed miss.
