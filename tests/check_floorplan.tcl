@@ -65,8 +65,22 @@ proc loads_through_buffers {net} {
   return $loads
 }
 
-# Trace a net back through buffers, inverters and clock gates to a port
+# Trace a net back through buffers, inverters and clock gates to a port.
+# Each net's answer is kept: on the placed database the scan enable and the
+# clock are single nets of about 28,700 pins, and walking them again for
+# every flop took about six of CI's twenty minutes.
+set source_ports [dict create]
 proc source_port {net} {
+  global source_ports
+  set key [$net getName]
+  if {[dict exists $source_ports $key]} {
+    return [dict get $source_ports $key]
+  }
+  set port [trace_source_port $net]
+  dict set source_ports $key $port
+  return $port
+}
+proc trace_source_port {net} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "INPUT"} {
       return [$bterm getName]
