@@ -58,7 +58,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route finish eco-repair eco eco2-repair eco2 reg-clk-paths reports early check-floorplan check-floorplan-case
+.PHONY: synth floorplan place cts grt route finish eco-repair eco eco2-repair eco2 eco3-repair eco3 reg-clk-paths reports early check-floorplan check-floorplan-case
 
 synth:
 	$(call flow_stage,synth,,$(FLOW_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb)
@@ -128,6 +128,28 @@ eco2: eco2-repair
 	  run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
 	  && test -f $(FLOW_ECO2_RESULTS)/6_1_fill.odb && $(ORFS_ECO2) do-6_report do-gds,../eco2/6_final.gds,\
 	  rm -f $(FLOW_ECO2_RESULTS)/6_1_fill.odb && $(ORFS_ECO2_ROUTE))
+
+# Third timing ECO round on the routed result of the second, written as the
+# flow variant eco3. eco3.tcl reads the second round's extraction, takes out
+# hold buffers with slack to spare in the regions over the plan's bar and
+# repairs setup with the changed nets estimated as the second round's
+# changed nets routed; eco_route.tcl routes it as in the earlier rounds.
+FLOW_ECO3_RESULTS := $(FLOW_WORK)/results/asap7/hcu/eco3
+ORFS_ECO3 = $(ORFS_ROUTE) FLOW_VARIANT=eco3 HCU_ECO_SOURCE=../eco2 NUM_CORES=8
+ORFS_ECO3_ROUTE = $(ORFS_ROUTE) FLOW_VARIANT=eco3 HCU_ECO_SOURCE=../eco2 \
+  HCU_ECO_ROUTE_ITERATIONS=9 NUM_CORES=12
+
+eco3-repair: eco2
+	$(call flow_stage,eco3-repair,eco2,flow/scripts/eco3.tcl,\
+	  run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco3.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  && test -f $(FLOW_ECO3_RESULTS)/6_0_eco.odb,../eco3/6_0_eco.odb,\
+	  rm -f $(FLOW_ECO3_RESULTS)/6_0_eco.odb && $(ORFS_ECO3))
+
+eco3: eco3-repair
+	$(call flow_stage,eco3,eco3-repair,flow/scripts/eco_route.tcl,\
+	  run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
+	  && test -f $(FLOW_ECO3_RESULTS)/6_1_fill.odb && $(ORFS_ECO3) do-6_report do-gds,../eco3/6_final.gds,\
+	  rm -f $(FLOW_ECO3_RESULTS)/6_1_fill.odb && $(ORFS_ECO3_ROUTE))
 
 # The reg_clk paths of the final layout, read on their own (review finding
 # R10), into the final variant's log reg_clk_paths.log
