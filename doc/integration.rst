@@ -361,8 +361,13 @@ folder.
        FF clock-to-output delays. The constraints were read from
        ``flow/sdc/func.sdc`` without its ``set_driving_cell``, because the
        model would otherwise count the clock port's driver into every arc.
-       Clock pins carry the insertion delay as clock tree path arcs, and
-       the models hold no on-chip variation derate.
+       Clock pins carry the insertion delay as clock tree path arcs. The
+       input checks include the block's own derate, and the delay arcs
+       carry none.
+   * - ``hcu_ss_hold.lib``, ``hcu_ff_hold.lib``
+     - Hold models of the same corners. Each is its corner's model with
+       every clock-to-output table moved from the late to the early
+       arrival, for the early paths.
    * - ``hcu.v``
      - The flat netlist without supply connections or fill, tap and decap
        cells.
@@ -384,8 +389,7 @@ valid when you time the block flat from ``hcu.v`` and a SPEF. The written
 reasons for the timing exceptions are in the two files under ``flow/sdc``,
 which ``write_sdc`` does not copy. In the models, ``scan_en`` and ``test_mode``
 carry no arcs and must be held at 0, the resets carry a setup arc and no hold
-arc, and ``VDD`` and ``VSS`` appear as input pins without arcs. Apply your own
-derates when you time with the models.
+arc, and ``VDD`` and ``VSS`` appear as input pins without arcs.
 
 The register file has only a typical timing view. The flow uses it at SS and at
 FF with a 10% derate, so every figure that includes a macro is an estimate.
@@ -400,6 +404,46 @@ compares its ports with the database's terminal list. It also checks that every
 clock-to-output arc is slower in the SS model than in the FF model at 10 fF,
 and it compares the slack of each model with sign-off as described below.
 
+Timing with the models
+~~~~~~~~~~~~~~~~~~~~~~
+
+Read each corner's model as its late library and its hold model as its early
+library, for example at SS:
+
+.. code-block:: tcl
+
+   read_liberty -max hcu_ss.lib
+   read_liberty -min hcu_ss_hold.lib
+
+``write_timing_model`` writes one clock-to-output table for each output
+transition, from the late arrival. The early arrival is lower even with no
+derate, because the ASAP7 libraries give each input pin a capacitance range
+and the timer takes its low end on early paths and its high end on late ones.
+On R9 at SS the spread is 21.3 ps at ``rtr_tx_flit[213]`` (falling) before
+any derate. A single model would read hold into the outputs too well by that
+much, so the hold models carry the early arrival instead.
+
+The tables that ``write_timing_model`` writes from the routed database also
+read too late at every load. At ``rtr_tx_flit[213]`` on R9 at SS they give
+26.7 ps (rising) and 21.9 ps (falling) more than the database's late arrival
+at 10 fF, which is about the delay that the output buffer (``BUFx2``) adds
+from its own net to 10 fF. The session therefore moves each table so that it
+gives the database's arrival at the output's load of ``func.sdc`` (10 fF and
+the model pin's own capacitance), early for the hold model and late for the
+model, and keeps only its slope against load.
+
+Derate the models' delay arcs (clock to output) as you derate your own
+cells, and leave their checks as they are. ``write_timing_model`` sets the
+constraints' derates aside while it writes, so each input check that it
+writes holds the plain internal data path less the plain capture insertion.
+A chip-level derate acts on delay arcs only and never reaches a check value.
+The session that writes a model therefore times every data input again
+without the derates and adds the difference to each of its setup and hold
+checks, which then carry the block's 5% derate of its own data path and
+capture clock exactly once. The largest change on R9 at SS is 27.4 ps, on
+the setup of ``rtr_rx_valid``, whose path of 315 ps into the port clock
+gates and 233 ps of capture insertion make 548 ps.
+
 Model slack against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -410,9 +454,10 @@ compares those paths alone, in two groups:
   the block, timed at the model's input pins;
 * outputs: into an output, from a register or an input.
 
-Each model is timed alone in ``sta``, instantiated as ``u_hcu`` in a wrapper
-with ports of the same names, with ``flow/sdc/func.sdc`` read as for the
-model and the clocks propagated through its clock tree path arcs. A model has
+Each model is timed alone in ``sta`` with its hold model as the early
+library, instantiated as ``u_hcu`` in a wrapper with ports of the same
+names, with ``flow/sdc/func.sdc`` read as for the model and the clocks
+propagated through its clock tree path arcs. A model has
 no registers, so ``at_mean_arrival`` gives the bare clock there. The session
 therefore adds the arrival at the database's reference pin to every input
 delay and takes it off every output delay, the late arrival for ``-max`` and
@@ -444,42 +489,23 @@ items or has a line that it cannot parse, and when the report was made from
 another database than the views (the report lists the database's SHA-256
 among its inputs). The sign-off command's checks are not run again.
 
-The tolerance is 25 ps at both corners. It is set by the derates. The setup
-and hold checks of a model's inputs are scalar values written without
-derate, and the 5% early and late derates of ``func.sdc`` act in the model
-session only on the model's delay arcs. The database applies them to the
-data path and to the capture clock's path as well. An input check of the model
-is therefore optimistic by about 5% of the input path and the capture
-insertion together. At SS the insertion at the port registers reaches about
-440 ps (R2) and an input path, mostly the input buffer, about 60 ps, which
-gives 0.05 x 500 ps = 25 ps. At FF both are smaller, and the same tolerance
-is kept. A clock-to-output arc is derated as a whole, so the output setup
-figures agree within a few ps.
+The tolerance is 25 ps at both corners. The models carry the block's derates
+and both clock-to-output arrivals, so each reads the boundary slack of the
+database that it was written from to within a few ps. The tolerance covers
+what sign-off times and the views leave out. Sign-off drives every input, the
+``clk`` port included, with ``BUFx4_ASAP7_75t_L``, which the views leave to
+the chip. The driver's delay into a port makes sign-off's input setup worse
+and its input hold better than the model's. On R9 it accounts for 18.6 ps of
+input hold at SS (``node_rx_flit[416]``, whose driver takes 52.5 ps into
+22.7 fF) and 9.0 ps of input setup at FF (``rtr_rx_valid``). The larger of
+the two leaves 6.4 ps of the tolerance.
 
-Sign-off also drives every input with ``BUFx4_ASAP7_75t_L``, which the views
-leave out, because the chip times its own drivers. Where sign-off's input
-figure is compared, the driver's delay into the port makes sign-off's setup
-worse and its hold better than the model's. For hold it offsets the derate
-term, and for setup it adds to it. On R2 the driver accounts for 15.4 ps of
-input hold at SS and 6.5 ps of input setup at FF (sign-off against the
-database). The tolerance has no allowance for it. If sign-off's worst setup
-path at SS starts at an input, the check can therefore exceed 25 ps there by
-up to the driver's delay without a fault in the model, and you must read the
-database figure that the check prints beside it.
-
-Hold into the outputs is the weak part of the models. ``write_timing_model``
-keeps one clock-to-output table for each output transition, taken from the
-late arrival, so a hold path into an output is timed with the late delay. The
-model then reads hold at the outputs too optimistically, by the spread between
-the early and the late arrival of the path. Do not take the output hold margin
-from the models. Time the chip's hold at the block's outputs flat from
-``hcu.v`` and a SPEF, or keep the difference below as margin.
-
-Results on R7
+Results on R9
 ~~~~~~~~~~~~~
 
-The views of R7's layout were checked against the sign-off run of the same
-layout (``make signoff`` from a clean checkout of 41348f0). Figures are in ps.
+The views of R9's layout were checked against the sign-off slack of the same
+layout, which was run in parts (the slack, slew, routing, DRC, LVS and drop
+checks). Every comparison passes. Figures are in ps.
 
 .. list-table::
    :header-rows: 1
@@ -491,84 +517,68 @@ layout (``make signoff`` from a clean checkout of 41348f0). Figures are in ps.
      - Compared
      - Compared with
      - Difference
-     - Result
    * - SS
      - setup
      - inputs
-     - 61.3
-     - 34.1
+     - 30.6
+     - 30.6
      - database
-     - +27.2
-     - **fail**
+     - +0.0
    * - SS
      - setup
      - outputs
-     - 55.5
-     - 60.1
+     - 62.2
+     - 61.9
      - sign-off ``output_setup/func/SS``
-     - -4.6
-     - pass
+     - +0.3
    * - SS
      - hold
      - inputs
-     - 4.5
-     - 2.2
+     - -6.5
+     - 12.1
      - sign-off ``hold/func/SS``
-     - +2.2
-     - pass
+     - -18.6
    * - SS
      - hold
      - outputs
-     - 123.3
-     - 83.4
+     - 86.8
+     - 86.5
      - sign-off ``output_hold/func/SS``
-     - +39.9
-     - **fail**
+     - +0.3
    * - FF
      - setup
      - inputs
-     - 194.8
-     - 167.3
+     - 173.3
+     - 164.3
      - sign-off ``setup/func/FF``
-     - +27.4
-     - **fail**
+     - +9.0
    * - FF
      - setup
      - outputs
-     - 187.6
-     - 189.9
+     - 187.9
+     - 187.7
      - sign-off ``output_setup/func/FF``
-     - -2.3
-     - pass
+     - +0.2
    * - FF
      - hold
      - inputs
-     - 5.7
-     - -8.2
-     - database
-     - +13.9
-     - pass
+     - -0.2
+     - 3.5
+     - sign-off ``hold/func/FF``
+     - -3.8
    * - FF
      - hold
      - outputs
-     - 57.7
-     - 36.4
+     - 38.7
+     - 38.5
      - sign-off ``output_hold/func/FF``
-     - +21.4
-     - pass
+     - +0.2
 
-Sign-off's worst setup path at SS is internal (-27.5 ps, into the tag
-matcher), so the database's input figure is compared there, and so is its
-worst hold path at FF (-5.2 ps, a scan hop). Its worst hold path at SS
-starts at an input (``node_rx_flit[160]``), and so does its worst setup
-path at FF, so sign-off's own figures are compared.
-
-The check fails three times, as on R6. Hold into the outputs reads 39.9 ps
-more in the model than in sign-off at SS (``rtr_tx_flit[213]``), for the
-reason given above, as in R6 (40.4 ps), R5 (40.6 ps) and R2 (43.1 ps).
-Setup from the inputs reads 27.2 ps more at SS than the database, on a
-clock gate clone's enable (``rtr_rx_valid``), and 27.4 ps more at FF than
-sign-off, whose figure includes the input driver (R6: 28.1 ps and 27.6 ps;
-R5: 23.9 ps). The growth beyond the derate term has not been traced, so
-read the database figure that the check prints, not the model's, for the
-setup of the inputs.
+Sign-off's worst setup path at SS is internal (-41.8 ps, into the tag
+matcher), so the database's input figure is compared there. Its worst hold
+paths at SS and FF and its worst setup path at FF start at inputs, so
+sign-off's own figures are compared, and their differences are the input
+driver's, as derived above. Before the derate of the input checks and the
+hold models, the same views failed three comparisons: setup of the inputs at
+SS (+27.4 ps against the database) and at FF (+28.7 ps against sign-off), and
+hold into the outputs at SS (+41.3 ps against sign-off).

@@ -20,7 +20,8 @@ VIEWS_OPENROAD := openroad -no_init -threads 2 -exit
 VIEWS_STA := sta -no_init -no_splash -threads 2 -exit
 VIEWS_COMMON := flow/scripts/views_common.tcl $(VIEWS_DIR)/inputs.txt
 
-VIEWS_FILES := hcu.gds hcu.lef hcu.v hcu_ss.spef hcu_ff.spef hcu_ss.lib hcu_ff.lib hcu_func.sdc hcu_shift.sdc
+VIEWS_FILES := hcu.gds hcu.lef hcu.v hcu_ss.spef hcu_ff.spef hcu_ss.lib hcu_ff.lib hcu_ss_hold.lib hcu_ff_hold.lib \
+  hcu_func.sdc hcu_shift.sdc
 
 # Boundary slack of each model and of the database it was written from,
 # compared by the check with each other and with the sign-off report of the
@@ -94,8 +95,9 @@ $(VIEWS_DIR)/hcu_ff.spef: flow/scripts/views_spef.tcl $(VIEWS_ODB) $(VIEWS_RCX_F
 
 # Timing models, each in a session with only its own corner's libraries.
 # With both corners loaded, the fast model gets the slow clock-to-output
-# and hides hold misses at the chip level. The session also records the
-# database's boundary slack and the arrivals at its reference pins.
+# and hides hold misses at the chip level. The session also writes the hold
+# model of the corner and records the database's boundary slack and the
+# arrivals at its reference pins.
 VIEWS_MODEL_INPUTS := flow/scripts/views_liberty.tcl flow/scripts/views_model_sdc.tcl \
   flow/scripts/views_boundary.tcl $(VIEWS_SDC) $(VIEWS_ODB) $(VIEWS_COMMON)
 
@@ -105,19 +107,22 @@ $(VIEWS_DIR)/hcu_ss.lib: $(VIEWS_MODEL_INPUTS) $(VIEWS_PARASITICS_SS)
 $(VIEWS_DIR)/hcu_ff.lib: $(VIEWS_MODEL_INPUTS) $(VIEWS_PARASITICS_FF)
 	$(call views_session,flow/scripts/views_liberty.tcl,$@,fast,FAST_LIB_FILES,VIEWS_SPEF=$(VIEWS_PARASITICS_FF))
 
-$(VIEWS_DIR)/hcu_ss_database.slack: $(VIEWS_DIR)/hcu_ss.lib ;
-$(VIEWS_DIR)/hcu_ff_database.slack: $(VIEWS_DIR)/hcu_ff.lib ;
+$(VIEWS_DIR)/hcu_ss_database.slack $(VIEWS_DIR)/hcu_ss_hold.lib: $(VIEWS_DIR)/hcu_ss.lib ;
+$(VIEWS_DIR)/hcu_ff_database.slack $(VIEWS_DIR)/hcu_ff_hold.lib: $(VIEWS_DIR)/hcu_ff.lib ;
 
 # Each model timed alone in sta, in a wrapper, with the functional constraints
 VIEWS_SLACK_INPUTS := flow/scripts/views_model_slack.tcl flow/scripts/views_model_sdc.tcl \
   flow/scripts/views_boundary.tcl $(VIEWS_SDC) $(VIEWS_DIR)/hcu.ports
-views_model_settings = VIEWS_LIB=$(VIEWS_DIR)/hcu_$(1).lib VIEWS_DATABASE_SLACK=$(VIEWS_DIR)/hcu_$(1)_database.slack \
+views_model_settings = VIEWS_LIB=$(VIEWS_DIR)/hcu_$(1).lib VIEWS_HOLD_LIB=$(VIEWS_DIR)/hcu_$(1)_hold.lib \
+  VIEWS_DATABASE_SLACK=$(VIEWS_DIR)/hcu_$(1)_database.slack \
   VIEWS_PORTS=$(VIEWS_DIR)/hcu.ports
 
-$(VIEWS_DIR)/hcu_ss_model.slack: $(VIEWS_SLACK_INPUTS) $(VIEWS_DIR)/hcu_ss.lib $(VIEWS_DIR)/hcu_ss_database.slack
+$(VIEWS_DIR)/hcu_ss_model.slack: $(VIEWS_SLACK_INPUTS) $(VIEWS_DIR)/hcu_ss.lib $(VIEWS_DIR)/hcu_ss_hold.lib \
+  $(VIEWS_DIR)/hcu_ss_database.slack
 	$(call views_session,flow/scripts/views_model_slack.tcl,$@,slow,,$(call views_model_settings,ss),$(VIEWS_STA))
 
-$(VIEWS_DIR)/hcu_ff_model.slack: $(VIEWS_SLACK_INPUTS) $(VIEWS_DIR)/hcu_ff.lib $(VIEWS_DIR)/hcu_ff_database.slack
+$(VIEWS_DIR)/hcu_ff_model.slack: $(VIEWS_SLACK_INPUTS) $(VIEWS_DIR)/hcu_ff.lib $(VIEWS_DIR)/hcu_ff_hold.lib \
+  $(VIEWS_DIR)/hcu_ff_database.slack
 	$(call views_session,flow/scripts/views_model_slack.tcl,$@,fast,,$(call views_model_settings,ff),$(VIEWS_STA))
 
 # constraints of each mode for integration, read at the slow corner

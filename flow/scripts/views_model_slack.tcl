@@ -9,10 +9,12 @@ proc views_file {name} {
   return $::env($name)
 }
 
-# Read the model alone
+# Read the model alone, with its hold model for the early paths
 set model [views_file VIEWS_LIB]
-read_liberty $model
-puts "views: read $model"
+set hold_model [views_file VIEWS_HOLD_LIB]
+read_liberty -max $model
+read_liberty -min $hold_model
+puts "views: read $model for late and $hold_model for early paths"
 
 # Write a wrapper that instantiates the model on ports of the same names
 set directions {}

@@ -94,7 +94,8 @@ def main():
     sizes = []
     for name, kind in (("hcu.gds", "Layout (GDSII)"), ("hcu.lef", "Abstract (LEF)"),
                        ("hcu.v", "Netlist (Verilog)"), ("hcu_ss.lib", "Timing model, SS"),
-                       ("hcu_ff.lib", "Timing model, FF"), ("hcu_ss.spef", "Parasitics, SS"),
+                       ("hcu_ff.lib", "Timing model, FF"), ("hcu_ss_hold.lib", "Hold model, SS"),
+                       ("hcu_ff_hold.lib", "Hold model, FF"), ("hcu_ss.spef", "Parasitics, SS"),
                        ("hcu_ff.spef", "Parasitics, FF"), ("hcu_func.sdc", "Constraints, functional mode"),
                        ("hcu_shift.sdc", "Constraints, shift mode")):
         path = os.path.join(folder, name)
@@ -220,8 +221,17 @@ loaded, so that the fast model carries the fast corner's clock-to-output
 delays. {wires} The functional constraints were read
 without their ``set_driving_cell``, because the model would otherwise count
 the clock port's driver into every arc, and your own drivers are timed at the
-chip level. The models contain no on-chip variation derate, so apply the
-chip's derates when you time with them.
+chip level. Each input check already holds the block's own derate of its
+internal data path and capture clock, because no derate of yours can reach a
+check value. The delay arcs carry none, so derate them as you derate your
+own cells.
+
+``write_timing_model`` tabulates only the late clock-to-output delay. The
+same session therefore writes ``hcu_ss_hold.lib`` and ``hcu_ff_hold.lib``,
+which are the same models with every clock-to-output table moved to the early
+arrival. Read each as the early library of its corner (``read_liberty -min``)
+beside the model (``read_liberty -max``), or hold into the outputs will read
+too well by the spread between the two.
 
 Each clock pin carries its insertion delay as clock tree path arcs. Inputs
 have scalar setup and hold checks, and outputs have clock-to-output tables
