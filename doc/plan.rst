@@ -464,6 +464,18 @@ its guides, the base flow's for the untouched nets and new ones for the
 nets that changed, because routing only the changed nets against the others
 held as fixed metal left rule hits between the two (run R5).
 
+Two more rounds follow on the routed result, each timed on the extraction of
+the round before it (``flow/scripts/eco2.tcl`` and ``eco3.tcl``, the flow
+stages ``eco2`` and ``eco3``). The second splits every tree leaf that the
+first round's gate copies loaded with more than 17 pins. The third repairs
+setup with a 25 ps margin and hold with 15 ps. A round's view holds the
+nets that it changes as placement estimates, and with the platform's
+average wire resistance and capacitance those read about 26 ps too fast on
+the failing endpoints once routed (run R9). The third round therefore
+estimates them with 1.5 times the resistance and 1.2 times the capacitance,
+which read R9's changed nets 5 ps optimistic on average, with a spread of
+13 ps, and its setup margin covers that spread.
+
 Resets
 ------
 

@@ -7,11 +7,11 @@ design = "design.json"
 # times its usual time before it is stopped.
 patience = 4
 
-# The routed layout is the second timing ECO round's (make signoff passes
-# -D variant=eco2), the first round's (eco) or the base flow's (base). All
-# share the synthesized netlist.
+# The routed layout is the third timing ECO round's (make signoff passes
+# -D variant=eco3), the second's (eco2), the first's (eco) or the base
+# flow's (base). All share the synthesized netlist.
 [vars]
-variant = "eco2"
+variant = "eco3"
 
 [files]
 synth = "build/flow/results/asap7/hcu/base/1_2_yosys.v"
