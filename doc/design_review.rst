@@ -118,7 +118,11 @@ stands and what has not.
        tree nets above the split leaves were routed anew and sign-off read
        -43.0 ps, from the same header select into the tag matcher's
        ``m_header_in[7]``, and -41.8 ps on the same path with those tree
-       nets kept as routed (run R9, sign-off in parts);
+       nets kept as routed (run R9, sign-off in parts); a third round on
+       R9's extraction, with the changed nets estimated at 1.5 times the
+       wire resistance, read -30.9 ps at sign-off, worst from the tag
+       matcher's grant through a 60-load buffer into ``open_count[15]``
+       (run R10);
        model ``hcu_pipeline`` passes
    * - R9
      - The area under the macro columns is about 77% full with both

@@ -156,3 +156,18 @@ at SS with 5% derates and 27 ps setup uncertainty, functional mode.
      - none at global route
      - no router marker; routing, DRC and LVS checks pass
      - 33,062
+   * - R10
+     - Third ECO round on R9's layout, with the changed nets estimated at
+       1.5 times the wire resistance and 1.2 times the capacitance
+       (``r14_third_round.rst``)
+     - GDS of the third round, full sign-off
+     - -30.9 (sign-off, extracted)
+     - -2.17
+     - +7.8, none missed (sign-off)
+     - none at global route
+     - no router marker after iteration 4
+     - 33,062
+
+The timing models of R9's layout were written again with the block's derate
+in their input checks and with hold models; that work ran no flow stage and
+is recorded in ``r13_timing_models.rst``.
