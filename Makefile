@@ -9,12 +9,13 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 BUILD := build
 
-# Routed layout that sign-off, the measurements and the views read: eco3
-# (the third timing ECO round, the default), eco2 or eco (the second or the
-# first round) or base (the flow to the GDS without any)
-FINAL ?= eco3
+# Routed layout that sign-off, the measurements and the views read: eco4
+# (the threshold-voltage round after the third timing ECO round, the
+# default), eco3, eco2 or eco (the third, second or first round) or base
+# (the flow to the GDS without any)
+FINAL ?= eco4
 FINAL_RESULTS = $(BUILD)/flow/results/asap7/hcu/$(FINAL)
-FINAL_STAGE = $(if $(filter eco eco2 eco3,$(FINAL)),$(FINAL),finish)
+FINAL_STAGE = $(if $(filter eco eco2 eco3 eco4,$(FINAL)),$(FINAL),finish)
 
 help:
 	@echo "make test           checks run in CI: sign-off function groups, flow to global placement, early sign-off, floorplan check"
@@ -36,6 +37,7 @@ help:
 	@echo "make spef-case      the second ECO round's SPEF editing on a hand-written SPEF, with two bad inputs that it must reject"
 	@echo "make eco2           the second timing ECO round on the first round's routed layout, to its GDS"
 	@echo "make eco3           the third timing ECO round on the second round's routed layout, to its GDS"
+	@echo "make eco4           threshold-voltage swaps on the third round's routed layout, to its GDS"
 	@echo "make reg-clk-paths  the reg_clk paths of the final layout, read on their own"
 	@echo "make bumps          bump feed points for the drop analysis from the floorplan database"
 	@echo "make measure        port-register skew, region utilization, SLVT share and forwarding-loop slack (MEASURE_ODB=...)"

@@ -476,6 +476,21 @@ estimates them with 1.5 times the resistance and 1.2 times the capacitance,
 which read R9's changed nets 5 ps optimistic on average, with a spread of
 13 ps, and its setup margin covers that spread.
 
+A last round swaps cells for their twins of another threshold voltage and
+moves nothing else (``flow/scripts/eco4.tcl``, the flow stage ``eco4``).
+ASAP7's RVT, LVT and SLVT cells of one function and drive share their
+footprint and pins, so no wire is routed again and the round times every
+corner on the third round's own extraction, which is sign-off's view. It
+first gives every LVT data cell and flip-flop on a path within 3 ps of
+failing its SLVT twin, until no such path has one left. It then moves the
+clock of the paths that still fail by Vt. The leaf buffer of each
+flip-flop on such a path and the gate or buffer above it are tried one Vt
+slower and one faster, and the buffer above those once that finds nothing
+more. A move is kept only where total negative slack falls by more than
+0.1 ps, the worst setup slack does not fall, hold stays above 4 ps in both
+modes and the moved cell's slew at SS stays within the 60 ps clock-pin
+limit.
+
 Resets
 ------
 

@@ -8,8 +8,9 @@ FLOW_KEYS := $(FLOW_WORK)/keys
 FLOW_CONFIG := flow/config.mk
 FLOW_BACKEND_CONFIG := flow/backend.mk
 
-# Yosys maps flops to DFFHQx4, which has no scan twin, and RVT is loaded
-# only for the clock gate cell that the RTL instantiates. The platform sets
+# Yosys maps flops to DFFHQx4, which has no scan twin. RVT is kept out of
+# synthesis and repair: the clock gate cell that the RTL instantiates and
+# the clock moves of the Vt round (eco4.tcl) use it. The platform sets
 # DONT_USE_CELLS with '=', so the list must come from the command line.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 
@@ -58,7 +59,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route finish eco-repair eco eco2-repair eco2 eco3-repair eco3 reg-clk-paths reports early check-floorplan check-floorplan-case
+.PHONY: synth floorplan place cts grt route finish eco-repair eco eco2-repair eco2 eco3-repair eco3 eco4 reg-clk-paths reports early check-floorplan check-floorplan-case
 
 synth:
 	$(call flow_stage,synth,,$(FLOW_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb)
@@ -150,6 +151,20 @@ eco3: eco3-repair
 	  run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
 	  && test -f $(FLOW_ECO3_RESULTS)/6_1_fill.odb && $(ORFS_ECO3) do-6_report do-gds,../eco3/6_final.gds,\
 	  rm -f $(FLOW_ECO3_RESULTS)/6_1_fill.odb && $(ORFS_ECO3_ROUTE))
+
+# Threshold-voltage round on the routed result of the third, written as the
+# flow variant eco4. eco4.tcl swaps cells for their twins of another Vt on
+# the third round's extraction and writes 6_1_fill.odb itself, because the
+# twins share footprint and pins and no wire is routed again. ORFS then
+# makes the final report, 6_final.odb and the GDS from it.
+FLOW_ECO4_RESULTS := $(FLOW_WORK)/results/asap7/hcu/eco4
+ORFS_ECO4 = $(ORFS_ROUTE) FLOW_VARIANT=eco4 HCU_ECO_SOURCE=../eco3 NUM_CORES=4
+
+eco4: eco3
+	$(call flow_stage,eco4,eco3,flow/scripts/eco4.tcl,\
+	  run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco4.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  && test -f $(FLOW_ECO4_RESULTS)/6_1_fill.odb && $(ORFS_ECO4) do-6_report do-gds,../eco4/6_final.gds,\
+	  rm -f $(FLOW_ECO4_RESULTS)/6_1_fill.odb && $(ORFS_ECO4))
 
 # The reg_clk paths of the final layout, read on their own (review finding
 # R10), into the final variant's log reg_clk_paths.log

@@ -7,11 +7,11 @@ design = "design.json"
 # times its usual time before it is stopped.
 patience = 4
 
-# The routed layout is the third timing ECO round's (make signoff passes
-# -D variant=eco3), the second's (eco2), the first's (eco) or the base
-# flow's (base). All share the synthesized netlist.
+# The routed layout is the threshold-voltage round's (make signoff passes
+# -D variant=eco4), the third, second or first timing ECO round's (eco3,
+# eco2, eco) or the base flow's (base). All share the synthesized netlist.
 [vars]
-variant = "eco3"
+variant = "eco4"
 
 [files]
 synth = "build/flow/results/asap7/hcu/base/1_2_yosys.v"
