@@ -753,14 +753,94 @@ review finding or a failing test, and the reason goes into the commit and into
 the run record in ``runs/``. Coverage of lines and branches joined CI at
 freeze, beside the bench and the mutants.
 
-The one change since freeze duplicates two high-fanout registers, after
-the paths of run R2 (run R4). The half select of the partial-sum buffer,
-which drove the 512 read multiplexer bits of all lanes and started R2's
-worst path (-105.4 ps), has a copy for each lane. The head select of the
-router receiver, which drives the 544-bit head multiplexer, has a copy for
-each eighth of the flit, and the link and node receivers copy its port
-entry bit for each half of the header. Each set of copies is asserted
-equal to the original, and the synthesis script keeps them apart.
+Two changes since freeze duplicate high-fanout registers. The first
+followed the paths of run R2 (run R4). The half select of the partial-sum
+buffer, which drove the 512 read multiplexer bits of all lanes and started
+R2's worst path (-105.4 ps), has a copy for each lane. The head select of
+the router receiver, which drives the 544-bit head multiplexer, has a copy
+for each eighth of the flit, and the link and node receivers copy its port
+entry bit for each half of the header.
+
+The second followed run R10, whose 208 failing setup endpoints at SS
+(worst -30.9 ps) were reached from the charge receivers' header select
+(107), the tag matcher's candidate entries (52) and grant (32) and the
+link receiver's port register (17). Each of these registers, and the
+completion queues' slot valid bits, now has a copy for each group of the
+logic that it drives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Copy
+     - Logic it drives
+     - Added flip-flops
+   * - ``u_tag_match.m_grant``, ``m_candidate_entry``
+     - the original
+     - Stage M outputs (the 512-bit value select in the accumulators, the
+       address and destination) and the stage A bypass of the entry being
+       opened
+     -
+   * -
+     - ``table_grant``, ``table_candidate_entry``
+     - Table writes, entry clock gates and the release of ``occupied``
+     - 24
+   * -
+     - ``read_grant``, ``read_candidate_entry``
+     - Entry reads for the arrival count, the open counts and the
+       reservations
+     - 24
+   * - ``header_select`` of each charge receiver VC
+     - one per header field group
+     - Block tag, owner, onward count with flit number, and expected count
+       with class
+     - 8
+   * - Port register class and bits 28 to 0, every receiver
+     - ``port_class``, ``port_fields``
+     - Head multiplexers and the buffered head header
+     -
+   * -
+     - ``entry_class``, ``entry_fields``
+     - FIFO entry writes
+     - 90
+   * - Port register VC bit, every receiver
+     - ``port_vc`` of each VC
+     - Write decode of its VC
+     - 3 (6 copies, 3 original bits gone)
+   * - ``slot_valid`` of each completion queue
+     - the original
+     - Push search, age matrix and next state
+     -
+   * -
+     - ``head_slot_valid``
+     - Head search of both VCs
+     - 14
+
+The charge receivers never read the VC and turned bits of a buffered
+header, so synthesis removes those two port register bits there. In the
+router receiver the original VC bit is merged into one of its VC copies,
+which also takes its load. The receivers'
+original head select is merged into one of the header select copies, as
+before. In all, 163 flip-flops are added (28,874). The flat netlist has
+86,843 cells against 87,582 before, and the per-unit count fell in the
+ingress, completion and tag matcher alike, for a reason that was not
+traced.
+
+The floorplan script sizes the core from this netlist at 16,342.1 um\ :sup:`2`
+of cells, each flip-flop counted as its scan twin (16,354.2 um\ :sup:`2`
+before), so the frozen 148.608 x 222.480 um core stays. Note that the core
+width steps to the next 8 sites at 16,357.7 um\ :sup:`2`, only
+3.5 um\ :sup:`2` above the frozen netlist, and a netlist past that moves the
+outline and fails the floorplan check. A fourth copy of the grant and
+candidate entries, for the stage A bypass alone, synthesized to
+16,419.3 um\ :sup:`2` (88,056 cells) and was left out for that reason.
+
+Each copy is asserted equal to its original. The synthesis script keeps
+every flip-flop behind a wire marked keep, and the originals are marked
+too, because ``opt_merge`` otherwise folds an unmarked original into one
+of its copies and hands that copy the original's loads. Two bits of one
+register with the same input are also merged, so each copy is written as
+its own register.
 
 Macros
 ~~~~~~

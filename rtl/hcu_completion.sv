@@ -23,7 +23,11 @@ module hcu_completion
   localparam int DEPTH = COMPLETION_DEPTH;
 
   // slot state
-  logic [DEPTH-1:0]              slot_valid;
+  // The head search reads its own copy of the valid bits, so the push
+  // search and the age matrix load the original alone. The keep attribute
+  // on both stops synthesis from merging them.
+  (* keep *) logic [DEPTH-1:0]   slot_valid;
+  (* keep *) logic [DEPTH-1:0]   head_slot_valid;
   logic [DEPTH-1:0]              slot_vc;
   logic [DEPTH-1:0]              slot_rclass;
   logic [DEPTH-1:0][FLIT_W-1:0]  slot_flit;
@@ -56,7 +60,7 @@ module hcu_completion
   for (genvar vc = 0; vc < 2; vc++) begin : g_vc
     logic [DEPTH-1:0] member;
 
-    assign member = slot_valid & (vc == 1 ? slot_vc : ~slot_vc);
+    assign member = head_slot_valid & (vc == 1 ? slot_vc : ~slot_vc);
     assign head_any[vc] = |member;
 
     for (genvar slot = 0; slot < DEPTH; slot++) begin : g_head
@@ -122,11 +126,17 @@ module hcu_completion
     .gated_clk(control_clk)
   );
 
+  logic [DEPTH-1:0] valid_next;
+
+  assign valid_next = (slot_valid & ~leave_slot) | push_slot;
+
   always_ff @(posedge control_clk) begin
     if (rst) begin
       slot_valid <= '0;
+      head_slot_valid <= '0;
     end else begin
-      slot_valid <= (slot_valid & ~leave_slot) | push_slot;
+      slot_valid <= valid_next;
+      head_slot_valid <= valid_next;
     end
   end
 
@@ -167,5 +177,8 @@ module hcu_completion
   // check queue use
   assert property (@(posedge clk) disable iff (rst) !(push_valid && (&slot_valid)));
   assert property (@(posedge clk) disable iff (rst) !(out_take && !out_valid));
+
+  // check the copy
+  assert property (@(posedge clk) disable iff (rst) head_slot_valid == slot_valid);
 
 endmodule

@@ -28,12 +28,41 @@ module hcu_ingress
   localparam int TIMER_END = CREDIT_DELAY + FIFO_DEPTH - 1;
   localparam int SLICES = 8;
   localparam int SLICE_W = FLIT_W / SLICES;
-  localparam int HEADER_HALF = HDR_W / 2;
+  localparam int HEADER_GROUPS = 4;
+
+  // Header fields by the stage A logic that reads them: the block tag goes
+  // to the table compare alone, the owner also to the TAG_BASE compare, the
+  // onward count and flit number only to the issued header, and the
+  // expected count and class to the drop checks.
+  function automatic int header_group(int position);
+    if (position >= HDR_EXPECT_LO) begin
+      return 3;
+    end
+    if (position >= HDR_ONWARD_LO) begin
+      return 2;
+    end
+    if (position >= HDR_OWNER_LO) begin
+      return 1;
+    end
+    if (position >= HDR_TAG_LO) begin
+      return 0;
+    end
+    return 2;
+  endfunction
 
   // port register
-  logic              port_valid;
-  logic [FLIT_W-1:0] port_flit;
-  logic              port_clk;
+  // The class and the fields below the turned bit are registered apart
+  // from the rest of the flit, so that synthesis can keep them apart from
+  // their copies below.
+  localparam int FIELDS_W = HDR_EXPECT_LO + COUNT_W;
+
+  logic                           port_valid;
+  logic [FLIT_W-1:0]              port_flit;
+  logic [FLIT_W-1:HDR_W]          port_values;
+  (* keep *) logic                port_class;
+  logic [HDR_VC:HDR_TURNED]       port_flags;
+  (* keep *) logic [FIELDS_W-1:0] port_fields;
+  logic                           port_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -52,8 +81,29 @@ module hcu_ingress
   );
 
   always_ff @(posedge port_clk) begin
-    port_flit <= rx_flit;
+    port_values <= rx_flit[FLIT_W-1:HDR_W];
+    port_class <= rx_flit[HDR_CLASS];
+    port_flags <= rx_flit[HDR_VC:HDR_TURNED];
+    port_fields <= rx_flit[FIELDS_W-1:0];
   end
+
+  assign port_flit = {port_values, port_class, port_flags, port_fields};
+
+  // The FIFO entries load the class and fields from a copy of the port
+  // register, so the originals drive only the head multiplexers. The VC and
+  // turned bits of an entry come from the original, because the charge
+  // receivers never read them from the FIFO. The keep attribute stops
+  // synthesis from merging the copies.
+  (* keep *) logic                entry_class;
+  (* keep *) logic [FIELDS_W-1:0] entry_fields;
+
+  always_ff @(posedge port_clk) begin
+    entry_class <= rx_flit[HDR_CLASS];
+    entry_fields <= rx_flit[FIELDS_W-1:0];
+  end
+
+  // check the copies
+  assert property (@(posedge clk) disable iff (rst) (entry_class == port_class) && (entry_fields == port_fields));
 
   // initial credits
   // The timer counts cycles from the fall of rst and stops after the last
@@ -102,7 +152,18 @@ module hcu_ingress
     logic                              write;
     logic                              pointer_clk;
 
-    assign write = port_valid && (port_flit[HDR_VC] == 1'(vc));
+    // Each VC decodes its writes from its own copy of the VC bit, kept like
+    // the copies above.
+    (* keep *) logic port_vc;
+
+    always_ff @(posedge port_clk) begin
+      port_vc <= rx_flit[HDR_VC];
+    end
+
+    assign write = port_valid && (port_vc == 1'(vc));
+
+    // check the copy
+    assert property (@(posedge clk) disable iff (rst) port_vc == port_flit[HDR_VC]);
 
     // head and taken flit
     // The head multiplexer is driven by a one-hot select registered a cycle
@@ -127,7 +188,7 @@ module hcu_ingress
       );
 
       always_ff @(posedge entry_clk) begin
-        value <= port_flit;
+        value <= {port_flit[FLIT_W-1:HDR_W], entry_class, port_flit[HDR_VC:HDR_TURNED], entry_fields};
       end
 
       assign storage[entry] = value;
@@ -198,15 +259,19 @@ module hcu_ingress
     end else begin : g_header_head
       // Stage A reads a registered copy of the buffered head's header, so its
       // tag compare does not wait for the full-width head multiplexer.
-      (* keep *) logic [1:0] header_select;
+      (* keep *) logic [HEADER_GROUPS-1:0] header_select;
 
-      // copy the port register select per header half
-      for (genvar half = 0; half < 2; half++) begin : g_half
+      // copy the port register select per header group
+      for (genvar group = 0; group < HEADER_GROUPS; group++) begin : g_group
         always_ff @(posedge pointer_clk) begin
-          header_select[half] <= select_next[FIFO_DEPTH];
+          header_select[group] <= select_next[FIFO_DEPTH];
         end
+      end
 
-        assign head_header[vc][half*HEADER_HALF +: HEADER_HALF] = header_select[half] ? port_flit[half*HEADER_HALF +: HEADER_HALF] : fifo_header[half*HEADER_HALF +: HEADER_HALF];
+      for (genvar position = 0; position < HDR_W; position++) begin : g_bit
+        localparam int GROUP = header_group(position);
+
+        assign head_header[vc][position] = header_select[GROUP] ? port_flit[position] : fifo_header[position];
       end
 
       always_comb begin
@@ -217,7 +282,7 @@ module hcu_ingress
       end
 
       // check the copies
-      assert property (@(posedge clk) disable iff (rst) header_select == {2{head_select[FIFO_DEPTH]}});
+      assert property (@(posedge clk) disable iff (rst) header_select == {HEADER_GROUPS{head_select[FIFO_DEPTH]}});
     end
 
     // pointers and count

@@ -60,13 +60,32 @@ module hcu_tag_match
   // Stage A registers the entry, allocation and destination of every queue
   // head together with the one-hot grant, and stage M selects among them. This
   // keeps the arbiter out of the paths into the 5-bit entry.
-  logic [CHARGE_QUEUES-1:0]                    m_grant;
-  logic [CHARGE_QUEUES-1:0][ENTRY_W-1:0]       m_candidate_entry;
+  (* keep *) logic [CHARGE_QUEUES-1:0]              m_grant;
+  (* keep *) logic [CHARGE_QUEUES-1:0][ENTRY_W-1:0] m_candidate_entry;
   logic [CHARGE_QUEUES-1:0]                    m_candidate_alloc;
   logic [CHARGE_QUEUES-1:0]                    m_candidate_dest;
   logic                                        m_alloc;
   logic [ENTRY_W-1:0]                          m_entry;
 
+  // The table writes and the entry reads behind the counters each select
+  // from their own copy of the grant and the candidate entries, loaded with
+  // the originals, which are left to the stage M outputs and the stage A
+  // bypass. The keep attribute, on the originals too, stops synthesis from
+  // merging them.
+  (* keep *) logic [CHARGE_QUEUES-1:0]              table_grant;
+  (* keep *) logic [CHARGE_QUEUES-1:0][ENTRY_W-1:0] table_candidate_entry;
+  (* keep *) logic [CHARGE_QUEUES-1:0]              read_grant;
+  (* keep *) logic [CHARGE_QUEUES-1:0][ENTRY_W-1:0] read_candidate_entry;
+  logic                                        table_alloc;
+  logic [ENTRY_W-1:0]                          table_entry;
+  logic                                        table_dest;
+  logic [QUEUE_W-1:0]                          table_queue;
+  logic                                        read_alloc;
+  logic [ENTRY_W-1:0]                          read_entry;
+  logic                                        read_dest;
+  logic [QUEUE_W-1:0]                          read_queue;
+
+  // select the granted payload
   always_comb begin
     m_alloc = 1'b0;
     m_entry = '0;
@@ -79,6 +98,34 @@ module hcu_tag_match
   end
 
   assign m_queue = {m_grant[3] | m_grant[2], m_grant[3] | m_grant[1]};
+
+  // select it again for the table writes
+  always_comb begin
+    table_alloc = 1'b0;
+    table_entry = '0;
+    table_dest = 1'b0;
+    for (int queue = 0; queue < CHARGE_QUEUES; queue++) begin
+      table_alloc = table_alloc | (table_grant[queue] & m_candidate_alloc[queue]);
+      table_entry = table_entry | ({ENTRY_W{table_grant[queue]}} & table_candidate_entry[queue]);
+      table_dest = table_dest | (table_grant[queue] & m_candidate_dest[queue]);
+    end
+  end
+
+  assign table_queue = {table_grant[3] | table_grant[2], table_grant[3] | table_grant[1]};
+
+  // select it again for the entry reads and the counters
+  always_comb begin
+    read_alloc = 1'b0;
+    read_entry = '0;
+    read_dest = 1'b0;
+    for (int queue = 0; queue < CHARGE_QUEUES; queue++) begin
+      read_alloc = read_alloc | (read_grant[queue] & m_candidate_alloc[queue]);
+      read_entry = read_entry | ({ENTRY_W{read_grant[queue]}} & read_candidate_entry[queue]);
+      read_dest = read_dest | (read_grant[queue] & m_candidate_dest[queue]);
+    end
+  end
+
+  assign read_queue = {read_grant[3] | read_grant[2], read_grant[3] | read_grant[1]};
 
   // header fields of each queue head
   logic [CHARGE_QUEUES-1:0][TAG_W-1:0]         head_tag;
@@ -362,6 +409,17 @@ module hcu_tag_match
     m_candidate_dest <= candidate_dest;
   end
 
+  always_ff @(posedge issue_clk) begin
+    table_grant <= head_pop;
+    table_candidate_entry <= candidate_entry;
+    read_grant <= head_pop;
+    read_candidate_entry <= candidate_entry;
+  end
+
+  // check the copies
+  assert property (@(posedge clk) disable iff (rst) (table_grant == m_grant) && (read_grant == m_grant));
+  assert property (@(posedge clk) disable iff (rst) (table_candidate_entry == m_candidate_entry) && (read_candidate_entry == m_candidate_entry));
+
   // count dropped flits
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -389,16 +447,16 @@ module hcu_tag_match
   logic [SLOTS-1:0]              entry_vcs;
   logic [SLOTS-1:0]              entry_done;
 
-  assign entry_counts = slot_count[m_entry];
-  assign entry_vcs = slot_vc[m_entry];
-  assign entry_done = slot_done[m_entry];
+  assign entry_counts = slot_count[read_entry];
+  assign entry_vcs = slot_vc[read_entry];
+  assign entry_done = slot_done[read_entry];
 
-  assign count = m_alloc ? '0 : entry_counts[m_slot];
-  assign count_vc = !m_alloc && entry_vcs[m_slot];
-  assign done = !m_alloc && entry_done[m_slot];
+  assign count = read_alloc ? '0 : entry_counts[m_slot];
+  assign count_vc = !read_alloc && entry_vcs[m_slot];
+  assign done = !read_alloc && entry_done[m_slot];
 
   always_comb begin
-    others_done = !m_alloc;
+    others_done = !read_alloc;
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (m_slot != 2'(slot)) begin
         others_done = others_done && entry_done[slot];
@@ -406,20 +464,20 @@ module hcu_tag_match
     end
   end
 
-  assign expected = m_alloc ? m_expected_in : entry_expected[m_entry];
+  assign expected = read_alloc ? m_expected_in : entry_expected[read_entry];
 
   always_comb begin
-    if (m_queue[1]) begin
+    if (read_queue[1]) begin
       onward = m_onward_in;
-    end else if (m_alloc) begin
+    end else if (read_alloc) begin
       onward = '0;
     end else begin
-      onward = entry_onward[m_entry];
+      onward = entry_onward[read_entry];
     end
   end
 
   assign count_next = count + 1'b1;
-  assign vc_next = count_vc || m_queue[0];
+  assign vc_next = count_vc || read_queue[0];
 
   // flags and combined header for the accumulators
   logic update;
@@ -452,7 +510,7 @@ module hcu_tag_match
         occupied[entry] <= 1'b0;
       end else if (opening && (free_index == ENTRY_W'(entry))) begin
         occupied[entry] <= 1'b1;
-      end else if (release_entry && (m_entry == ENTRY_W'(entry))) begin
+      end else if (release_entry && (table_entry == ENTRY_W'(entry))) begin
         occupied[entry] <= 1'b0;
       end
     end
@@ -472,7 +530,7 @@ module hcu_tag_match
     logic [SLOTS-1:0]              arrival_vc;
     logic [SLOTS-1:0]              drained;
 
-    assign entry_write = update && (m_entry == ENTRY_W'(entry));
+    assign entry_write = update && (table_entry == ENTRY_W'(entry));
 
     hcu_clock_gate u_entry_gate (
       .clk(clk),
@@ -491,10 +549,10 @@ module hcu_tag_match
     end
 
     always_ff @(posedge entry_clk) begin
-      if (m_alloc) begin
+      if (table_alloc) begin
         tag <= m_tag;
-        dest <= m_dest;
-        queue <= m_queue;
+        dest <= table_dest;
+        queue <= table_queue;
         expected_count <= m_expected_in;
       end
       onward_count <= onward;
@@ -508,7 +566,7 @@ module hcu_tag_match
           arrivals[slot] <= count_next;
           arrival_vc[slot] <= vc_next;
           drained[slot] <= m_last;
-        end else if (m_alloc) begin
+        end else if (table_alloc) begin
           arrivals[slot] <= '0;
           arrival_vc[slot] <= 1'b0;
           drained[slot] <= 1'b0;
@@ -542,8 +600,8 @@ module hcu_tag_match
     logic opened;
     logic closed;
 
-    assign opened = update && m_alloc && (m_queue == QUEUE_W'(queue));
-    assign closed = release_entry && (entry_queue[m_entry] == QUEUE_W'(queue));
+    assign opened = update && read_alloc && (read_queue == QUEUE_W'(queue));
+    assign closed = release_entry && (entry_queue[read_entry] == QUEUE_W'(queue));
 
     always_ff @(posedge counter_clk) begin
       if (rst) begin
@@ -559,7 +617,7 @@ module hcu_tag_match
     for (genvar rclass = 0; rclass < 2; rclass++) begin : g_class
       logic kept;
 
-      assign kept = update && m_last && (m_dest == 1'(dest)) && (m_queue[0] == 1'(rclass));
+      assign kept = update && m_last && (read_dest == 1'(dest)) && (read_queue[0] == 1'(rclass));
 
       always_ff @(posedge counter_clk) begin
         if (rst) begin

@@ -167,6 +167,15 @@ at SS with 5% derates and 27 ps setup uncertainty, functional mode.
      - none at global route
      - no router marker after iteration 4
      - 33,062
+   * - S3
+     - Register copies for R10's setup paths (``r15_register_copies.rst``)
+     - synthesis, with the function checks
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 33,062 (outline kept)
 
 The timing models of R9's layout were written again with the block's derate
 in their input checks and with hold models; that work ran no flow stage and

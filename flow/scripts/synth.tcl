@@ -11,7 +11,8 @@ hierarchy -check -top $::env(DESIGN_NAME)
 
 # Keep the flops behind every kept wire. Duplicated registers share their
 # input and clock, and opt_merge folds them back into one unless the flop
-# itself carries the attribute, whatever the wire has.
+# itself carries the attribute, whatever the wire has. The original needs
+# it as well, or it is folded into one of its copies with all its loads.
 setattr -set keep 1 w:* a:keep %i {%ci1:+[Q]} t:\$*dff* %i
 design -save elaborated
 
