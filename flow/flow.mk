@@ -30,7 +30,8 @@ ORFS_ROUTE = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/$(FLOW_ROUTE_CONFIG) NUM_CORES=1
 FLOW_SYNTH_INPUTS = $(sort $(wildcard rtl/hcu*.sv)) $(sort flow/config.mk $(FLOW_CONFIG)) \
   flow/scripts/synth.tcl flow/sdc/func.sdc
 FLOW_FLOORPLAN_INPUTS = flow/scripts/floorplan.tcl flow/scripts/scan_replace.tcl \
-  flow/scripts/macro_place.tcl flow/scripts/pdn.tcl flow/scripts/pdn_bridge.tcl
+  flow/scripts/macro_place.tcl flow/scripts/pdn.tcl flow/scripts/pdn_bridge.tcl \
+  flow/scripts/pdn_halo_straps.tcl
 FLOW_PLACE_INPUTS = flow/scripts/io_place.tcl flow/scripts/scan_stitch.tcl \
   flow/scripts/place_checks.tcl flow/scripts/place_repair.tcl flow/sdc/shift.sdc
 FLOW_CTS_INPUTS = flow/backend.mk flow/scripts/cts_prepare.tcl flow/scripts/scan_reorder.tcl flow/scripts/cts_finish.tcl \

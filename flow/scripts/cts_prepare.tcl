@@ -171,12 +171,12 @@ foreach port {clk reg_clk} {
   set index 0
   foreach group [split_pins $sinks $gate_group $gate_span] {
     set first [odb::dbInst_create $block $first_master "clock_leaf_${port}_${index}_first"]
-    set first_net [odb::dbNet_create $block "clock_leaf_${port}_${index}_first"]
+    set first_net [odb::dbNet_create $block "clock_leaf_${port}_${index}_first_net"]
     $first_net setSigType CLOCK
     [$first findITerm A] connect $port_net
     [$first findITerm Y] connect $first_net
     set buffer [odb::dbInst_create $block $leaf_master "clock_leaf_${port}_$index"]
-    set net [odb::dbNet_create $block "clock_leaf_${port}_$index"]
+    set net [odb::dbNet_create $block "clock_leaf_${port}_${index}_net"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $first_net
     [$buffer findITerm Y] connect $net

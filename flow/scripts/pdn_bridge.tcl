@@ -551,3 +551,6 @@ foreach net $nets {
   }
 }
 puts "pdn_bridge: $widened M8 pieces widened to [expr {$wide_height / double($micron)}] um between the M9 straps"
+
+# Straps at the macro halo edges
+source [file join [file dirname [info script]] pdn_halo_straps.tcl]
