@@ -197,8 +197,10 @@ stands and what has not.
        of another.
      - minor
      - One VC bit per flit slot.
-     - Runs ``random`` (seeds 1 and 2) with a VC mix on one block
-     - passes (``tag_base`` carries the VC mix)
+     - Runs ``random`` (seeds 1 and 2) with a VC mix on one block, and
+       ``table_full``, which reopens every entry on VC 0 after a VC 1 block
+     - passes (``tag_base`` carries the VC mix, ``table_full`` the reopened
+       entries)
    * - R14
      - A master that keeps ``reg_req`` high takes the held ``reg_ack`` as the
        answer to its next access.

@@ -1602,6 +1602,10 @@ module hcu_tb;
     // opens entries while most of the table is held by others.
     reg_write_value(ADDR_TAG_BASE, 32'h03b);
     for (int rotation = 0; rotation < 4; rotation++) quota_rotation(rotation);
+
+    // Reopen every entry twice after it held VC 1 in all four slots.
+    reg_write_value(ADDR_TAG_BASE, 32'h03d);
+    for (int round = 0; round < 2; round++) reuse_round(round);
   endtask
 
   // Owner 0x03b is local, 0x03c is not.
@@ -1682,6 +1686,89 @@ module hcu_tb;
     for (int place = 0; place < 3; place++) push_completers(port, vc, rotation_tag(rotation, place, 8), 2 + 2 * (place % 2));
     drain(4000);
     reg_read_check(ADDR_STATUS);
+  endtask
+
+  // Owner 0x03d is local, 0x03e is not.
+  function automatic logic [TAG_W-1:0] reuse_tag(input int round, input int phase, input int queue, input int index);
+    return {(index % 2 == 0) ? 9'h03d : 9'h03e, 8'(round * 64 + phase * 32 + queue * 8 + index)};
+  endfunction
+
+  // Open the table one queue at a time, so that queue q holds entries 8q to
+  // 8q+7, and check that it is full.
+  task automatic open_by_queue(input int round, input int phase);
+    int port;
+    bit vc;
+    int opener;
+    int taken_before;
+    logic [TAG_W-1:0] tag;
+    for (int queue = 0; queue < 4; queue++) begin
+      port = queue / 2;
+      vc = queue % 2;
+      taken_before = bench.takes[port][vc];
+      for (int index = 0; index < QUOTA; index++) begin
+        tag = reuse_tag(round, phase, queue, index);
+        opener = (index + 2 * round) % 4;
+        for (int slot = 0; slot < 4; slot++) begin
+          if (phase == 0 || slot == opener) bench.push_flit(port, bench.charge_flit(tag, slot, vc, 2, queue * 8 + index));
+        end
+        bench.tag_outstanding[tag] += 4;
+      end
+      wait_takes(port, vc, taken_before + (phase == 0 ? 4 : 1) * QUOTA);
+    end
+    wait_cycles(20);
+    if (bench.model.open_entries() != ENTRIES) begin
+      bench.fail($sformatf("model holds %0d open entries, expected a full table", bench.model.open_entries()));
+    end
+    reg_read_check(ADDR_STATUS);
+  endtask
+
+  // A reopened entry must not keep the VC of its previous block. The first
+  // phase leaves VC 1 in every slot of all 32 entries. The second reopens
+  // each entry with one flit on its own queue's VC and sends only VC 0 to
+  // the other three slots. Only the opening slots of the 16 blocks from VC 1
+  // queues may then leave on VC 1. The opening slot moves by two between
+  // rounds, so each slot of each entry is reopened from another slot once.
+  task automatic reuse_round(input int round);
+    int port;
+    int opener;
+    int vc1_before;
+    int vc1_seen;
+    logic [TAG_W-1:0] tag;
+
+    // complete every slot of every entry on VC 1
+    bench.note($sformatf("reuse round %0d: 32 entries end with VC 1 in every slot", round));
+    open_by_queue(round, 0);
+    for (int queue = 0; queue < 4; queue++) begin
+      port = (queue < 2) ? RX_NODE : RX_LINK;
+      for (int index = 0; index < QUOTA; index++) begin
+        tag = reuse_tag(round, 0, queue, index);
+        for (int slot = 0; slot < 4; slot++) bench.push_flit(port, bench.charge_flit(tag, slot, 1, 2, queue * 8 + index));
+      end
+    end
+    drain(4000);
+
+    // reopen them with VC 0 beside the opening slot
+    bench.note($sformatf("reuse round %0d: 32 entries reopened, VC 0 beside the opening slot", round));
+    vc1_before = bench.received[OUT_RTR][1] + bench.received[OUT_NODE][1];
+    open_by_queue(round, 1);
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int queue = 0; queue < 4; queue++) begin
+        port = (queue < 2) ? RX_NODE : RX_LINK;
+        for (int index = 0; index < QUOTA; index++) begin
+          tag = reuse_tag(round, 1, queue, index);
+          opener = (index + 2 * round) % 4;
+          for (int c = (slot == opener) ? 1 : 0; c < 2; c++) begin
+            bench.push_flit(port, bench.charge_flit(tag, slot, 0, 2, queue * 8 + index));
+          end
+        end
+      end
+    end
+    drain(4000);
+    vc1_seen = bench.received[OUT_RTR][1] + bench.received[OUT_NODE][1] - vc1_before;
+    bench.note($sformatf("reuse round %0d: %0d combined flits on VC 1", round, vc1_seen));
+    if (vc1_seen != 2 * QUOTA) begin
+      bench.fail($sformatf("%0d combined flits left on VC 1 after the reopening, expected %0d", vc1_seen, 2 * QUOTA));
+    end
   endtask
 
   // Owner 0x037 is local after the refill starts, 0x038 is not.
