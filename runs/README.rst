@@ -168,7 +168,7 @@ at SS with 5% derates and 27 ps setup uncertainty, functional mode.
      - no router marker after iteration 4
      - 33,062
    * - S3
-     - Register copies for R10's setup paths (``r15_register_copies.rst``)
+     - Register copies for R10's setup paths (``r16_register_copies.rst``)
      - synthesis, with the function checks
      - not timed
      - not timed
