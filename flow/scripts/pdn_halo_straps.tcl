@@ -163,7 +163,8 @@ set cross [pdn_halo_via $block hcu_via89_edge_cross \
   [list [expr {-$half + 39}] -200 [expr {$half - 39}] 200] [list -$half -154 $half 154] $cuts]
 
 # The stack is the one that pdngen puts at every crossing of a rail with an
-# M9 strap, with its M4, M6 and M7 landings.
+# M9 strap, with its M4, M6 and M7 landings. The landings are fill shapes,
+# as pdngen's are, since supply wires stand only on M1, M2, M8 and M9.
 set stack_vias {}
 foreach name {VIA23 VIA34 VIA45 via5_6_24_32_1_1_114_114 via6_7_1600_54_1_1_114_114 via7_8_1600_54_1_1_114_114} {
   set via [$block findVia $name]
@@ -218,12 +219,12 @@ foreach strap $edges {
     foreach landing $landings {
       lassign $landing lname lx0 ly0 lx1 ly1
       odb::dbSBox_create $swire $metal($lname) [expr {$xs + $lx0}] [expr {$ry + $ly0}] \
-        [expr {$xs + $lx1}] [expr {$ry + $ly1}] STRIPE
+        [expr {$xs + $lx1}] [expr {$ry + $ly1}] DRCFILL
     }
     if {[lsearch $strap_rows $ry] >= 0} continue
     set mx0 [expr {min($xs, $xv) - $landing_half}]
     set mx1 [expr {max($xs, $xv) + $landing_half}]
-    odb::dbSBox_create $swire $metal(M8) $mx0 [expr {$ry - 20}] $mx1 [expr {$ry + 20}] STRIPE
+    odb::dbSBox_create $swire $metal(M8) $mx0 [expr {$ry - 20}] $mx1 [expr {$ry + 20}] DRCFILL
     odb::dbSBox_create $swire $stack_top $xv $ry STRIPE
     incr notched [pdn_halo_notch wide $metal(M8) $mx0 [expr {$ry - 20}] $mx1 [expr {$ry + 20}] \
       $wide_keep_out $wide_min_length]
