@@ -13,11 +13,11 @@ hcu,core_area_um2,33062.3
 hcu,die_area_um2,34684.1
 hcu,excepted_endpoints,5158
 hcu,exceptions,20
-hcu,hold_slack_ns,0.007836
+hcu,hold_slack_ns,0.007723
 hcu,max_delays_ns,15.889
 hcu,period_ns,0.889
-hcu,power_mw,98.8435
-hcu,setup_slack_ns,-0.030886
+hcu,power_mw,98.8747
+hcu,setup_slack_ns,0.000951
 hcu,synth_cells,87574
 hcu,timed_endpoints,123612
 hcu,wire_length_um,1.00704e+06
