@@ -122,7 +122,13 @@ stands and what has not.
        R9's extraction, with the changed nets estimated at 1.5 times the
        wire resistance, read -30.9 ps at sign-off, worst from the tag
        matcher's grant through a 60-load buffer into ``open_count[15]``
-       (run R10);
+       (run R10); a round of Vt swaps on R10's own extraction, SLVT on the
+       failing paths and the clock leaves at their ends moved by Vt, met
+       setup at sign-off with +1.0 ps, worst from the node receiver's
+       header select into the link receiver's VC 1 count (run R11); with
+       the stage A registers copied by the logic they drive, the rebuilt
+       block reads -18.1 ps after global routing and repair, with a TNS of
+       -0.27 ns against R7's -22.8 ps and -1.06 ns (run R12, estimate);
        model ``hcu_pipeline`` passes
    * - R9
      - The area under the macro columns is about 77% full with both
@@ -144,7 +150,12 @@ stands and what has not.
        cells and the buffers of a 40% slew margin in the ECO): east and
        south bands 65.2%, the densest bin 82.0%; missed on R8's layout
        (30 leaf buffers, 126 hold buffers and 43 setup buffers more): east
-       and south bands 65.3%, the densest bin 82.0%
+       and south bands 65.3%, the densest bin 82.0%; missed on R10's layout
+       (1,425 cells more, 521 of them hold buffers): west band 65.0%, east
+       65.5%, south 65.8%, south of the channel 65.3%, the same on R11's,
+       which moves no cell; passes after the rebuild's global routing
+       (run R12): 61.7% to 64.6%, the densest bin 79.0%, before any ECO
+       round
    * - R10
      - ``reg_rdata`` launched by ``clk`` registers cannot be timed against its
        5 ns budget on ``reg_clk``.

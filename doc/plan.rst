@@ -1075,6 +1075,19 @@ changes:
   0.114 um pitch, because the kit's ``M6_M5`` via rule makes one cut.
 * It widens the M8 straps between the M9 straps, as described above.
 
+The rows that stop at a macro halo are fed from one side only. At three
+halo edges (both edges of the west column and the west edge of the east
+column) the nearest stack of one net stood 7.3 to 8.0 um from the row
+ends, and R10's worst drop points were clock cells there, with half of
+their drop in the rail. ``flow/scripts/pdn_halo_straps.tcl``, which
+``pdn_bridge.tcl`` sources last, adds an M9 strap of that net, 1.8 um wide
+and 1.0 um from its neighbours, over each of these halos. The strap is
+joined to every M8 strap of its net that it crosses, and every rail of the
+net that ends at the edge gets a one-cut stack up to it, with its landings
+drawn as fill shapes as pdngen draws its own. The east edge of the east
+column is left out, because its row ends read 2.1% with a VDD bump 15 um
+away.
+
 Static IR drop is analysed with the supply entering at bump points on the M9
 straps rather than over all straps. Each rail is fed from a 50 um grid of
 bumps centred on the die, with the VSS bumps 25 um east of the VDD bumps, so
@@ -1139,8 +1152,11 @@ tracks that the rail stacks cut under each of the 28 full-height M9 straps.
 Global routing of the placed copy has no overflow with either stack. With
 one cut, M3 has 1,162,543 routing resources after the flow's 25% adjustment
 against 1,079,768 with four cuts, and the M3 usage falls from 46.4% to
-44.6%. The grid of the flow has not yet been through a routed run, so its
-sign-off figure is not known.
+44.6%. Routed, this grid read 3.28% on VDD and 3.61% on VSS (runs R10 and
+R11), at the row ends by the halos. A copy of R10's layout with the
+halo-edge straps read 2.37% and 2.36%, with the worst points at the macros
+again. That copy is not a legal layout, and the routed figure of the grid
+with the straps is not known yet (run R12).
 
 Timing budgets
 --------------

@@ -167,6 +167,17 @@ at SS with 5% derates and 27 ps setup uncertainty, functional mode.
      - none at global route
      - no router marker after iteration 4
      - 33,062
+   * - R11
+     - Threshold-voltage round on R10's layout: SLVT on the failing paths
+       and the clock leaves at their ends moved by Vt, on R10's own
+       extraction (``r15_vt_round.rst``)
+     - GDS of the round, full sign-off
+     - +1.0 (sign-off, extracted)
+     - 0
+     - +7.7, none missed (sign-off)
+     - none at global route
+     - no router marker (R10's wires)
+     - 33,062
    * - S3
      - Register copies for R10's setup paths (``r16_register_copies.rst``)
      - synthesis, with the function checks
@@ -176,6 +187,16 @@ at SS with 5% derates and 27 ps setup uncertainty, functional mode.
      - not run
      - not run
      - 33,062 (outline kept)
+   * - R12
+     - Rebuild with the register copies and the halo-edge straps, judged at
+       global routing (``r17_rebuild.rst``)
+     - global routing with repair
+     - -18.1 (estimate after global routing)
+     - -0.27
+     - +6.2 (estimate)
+     - none at global route
+     - not run
+     - 33,062
 
 The timing models of R9's layout were written again with the block's derate
 in their input checks and with hold models; that work ran no flow stage and
