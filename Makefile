@@ -10,7 +10,7 @@ export FLOW_HOME
 BUILD := build
 
 # Routed layout that sign-off, the measurements and the views read: eco4
-# (the threshold-voltage round after the third timing ECO round, the
+# (the threshold-voltage round after the second timing ECO round, the
 # default), eco3, eco2 or eco (the third, second or first round) or base
 # (the flow to the GDS without any)
 FINAL ?= eco4
@@ -36,8 +36,8 @@ help:
 	@echo "make four-state-case | scan-shift-case   each check on its bad input, which it must reject"
 	@echo "make spef-case      the second ECO round's SPEF editing on a hand-written SPEF, with two bad inputs that it must reject"
 	@echo "make eco2           the second timing ECO round on the first round's routed layout, to its GDS"
-	@echo "make eco3           the third timing ECO round on the second round's routed layout, to its GDS"
-	@echo "make eco4           threshold-voltage swaps on the third round's routed layout, to its GDS"
+	@echo "make eco3           the third timing ECO round on the second round's routed layout, to its GDS (not in the eco4 chain)"
+	@echo "make eco4           threshold-voltage swaps and hold swaps on the second round's routed layout, to its GDS"
 	@echo "make reg-clk-paths  the reg_clk paths of the final layout, read on their own"
 	@echo "make bumps          bump feed points for the drop analysis from the floorplan database"
 	@echo "make measure        port-register skew, region utilization, SLVT share and forwarding-loop slack (MEASURE_ODB=...)"

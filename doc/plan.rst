@@ -474,13 +474,17 @@ average wire resistance and capacitance those read about 26 ps too fast on
 the failing endpoints once routed (run R9). The third round therefore
 estimates them with 1.5 times the resistance and 1.2 times the capacitance,
 which read R9's changed nets 5 ps optimistic on average, with a spread of
-13 ps, and its setup margin covers that spread.
+13 ps, and its setup margin covers that spread. On the rebuild with the
+register copies (run R13) the third round's repair made its own view
+worse, from -19.4 to -35.2 ps of setup, and added 1,414 cells, so the
+chain that ``make signoff`` builds now goes from the second round straight
+to the threshold-voltage round; the third round stays in the flow.
 
 A last round swaps cells for their twins of another threshold voltage and
 moves nothing else (``flow/scripts/eco4.tcl``, the flow stage ``eco4``).
 ASAP7's RVT, LVT and SLVT cells of one function and drive share their
 footprint and pins, so no wire is routed again and the round times every
-corner on the third round's own extraction, which is sign-off's view. It
+corner on the second round's own extraction, which is sign-off's view. It
 first gives every LVT data cell and flip-flop on a path within 3 ps of
 failing its SLVT twin, until no such path has one left. It then moves the
 clock of the paths that still fail by Vt. The leaf buffer of each
@@ -489,7 +493,12 @@ slower and one faster, and the buffer above those once that finds nothing
 more. A move is kept only where total negative slack falls by more than
 0.1 ps, the worst setup slack does not fall, hold stays above 4 ps in both
 modes and the moved cell's slew at SS stays within the 60 ps clock-pin
-limit.
+limit. Last, each data cell (not a flip-flop or clock cell) on a path with
+under 2 ps of hold is tried one Vt slower, SLVT to LVT or LVT to RVT, and
+kept where the worst setup slack does not fall and total negative slack
+falls by no more than 0.1 ps. A slower data cell only delays arrivals, so
+no hold path gets worse. The 2 ps cover the final report's new
+extraction, which read hold 0.4 ps lower than this view on R11.
 
 Resets
 ------

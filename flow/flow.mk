@@ -153,16 +153,21 @@ eco3: eco3-repair
 	  && test -f $(FLOW_ECO3_RESULTS)/6_1_fill.odb && $(ORFS_ECO3) do-6_report do-gds,../eco3/6_final.gds,\
 	  rm -f $(FLOW_ECO3_RESULTS)/6_1_fill.odb && $(ORFS_ECO3_ROUTE))
 
-# Threshold-voltage round on the routed result of the third, written as the
-# flow variant eco4. eco4.tcl swaps cells for their twins of another Vt on
-# the third round's extraction and writes 6_1_fill.odb itself, because the
-# twins share footprint and pins and no wire is routed again. ORFS then
-# makes the final report, 6_final.odb and the GDS from it.
+# Threshold-voltage round on the routed result of the second timing round,
+# written as the flow variant eco4. eco4.tcl swaps cells for their twins of
+# another Vt on that round's extraction and writes 6_1_fill.odb itself,
+# because the twins share footprint and pins and no wire is routed again.
+# ORFS then makes the final report, 6_final.odb and the GDS from it. The
+# round read the third round's layout up to run R11. On the rebuild of run
+# R13 the third round's repair took its own view from -19.4 to -35.2 ps of
+# setup and added 1,414 cells, two regions going over the plan's 65%, so
+# the Vt round, whose view is exact, follows the second round and the third
+# round is no longer part of the chain (runs/r18_rebuild_rounds.rst).
 FLOW_ECO4_RESULTS := $(FLOW_WORK)/results/asap7/hcu/eco4
-ORFS_ECO4 = $(ORFS_ROUTE) FLOW_VARIANT=eco4 HCU_ECO_SOURCE=../eco3 NUM_CORES=4
+ORFS_ECO4 = $(ORFS_ROUTE) FLOW_VARIANT=eco4 HCU_ECO_SOURCE=../eco2 NUM_CORES=4
 
-eco4: eco3
-	$(call flow_stage,eco4,eco3,flow/scripts/eco4.tcl,\
+eco4: eco2
+	$(call flow_stage,eco4,eco2,flow/scripts/eco4.tcl,\
 	  run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco4.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  && test -f $(FLOW_ECO4_RESULTS)/6_1_fill.odb && $(ORFS_ECO4) do-6_report do-gds,../eco4/6_final.gds,\
 	  rm -f $(FLOW_ECO4_RESULTS)/6_1_fill.odb && $(ORFS_ECO4))

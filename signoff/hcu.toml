@@ -7,9 +7,9 @@ design = "design.json"
 # times its usual time before it is stopped.
 patience = 4
 
-# The routed layout is the threshold-voltage round's (make signoff passes
-# -D variant=eco4), the third, second or first timing ECO round's (eco3,
-# eco2, eco) or the base flow's (base). All share the synthesized netlist.
+# The routed layout is the threshold-voltage round's after the second
+# timing round (make signoff passes -D variant=eco4), the third, second or
+# first timing ECO round's (eco3, eco2, eco) or the base flow's (base). All share the synthesized netlist.
 [vars]
 variant = "eco4"
 

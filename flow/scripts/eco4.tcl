@@ -1,4 +1,4 @@
-# HCU threshold-voltage ECO on the third round's routed result
+# HCU threshold-voltage ECO on the last timing round's routed result
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(HCU_ECO_SOURCE)/6_final.odb $::env(HCU_ECO_SOURCE)/6_final.sdc
@@ -6,10 +6,11 @@ source [file join [file dirname [info script]] final_prepare.tcl]
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
-# Time every corner on the third round's own extraction. This round only
+# Time every corner on the last timing round's own extraction. This round only
 # swaps cells for their twins of another threshold voltage, whose layouts
 # share the footprint and the pins, so no wire moves and the extraction
 # stays exact. No net is estimated, so the view is sign-off's throughout.
+# The round reads the second round's layout (see flow/flow.mk).
 set spef $::env(RESULTS_DIR)/$::env(HCU_ECO_SOURCE)/6_final.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
@@ -158,6 +159,18 @@ proc leaf_candidates {margin depth} {
         dict set flops $name [sta::sta_to_db_inst $inst]
       }
     }
+    # A path that ends at a clock gate's enable is captured by the gate:
+    # the gate itself (whose Vt sets its setup time) and the buffers above
+    # it are candidates, as a flip-flop's leaf and gate are
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port]} continue
+      set inst [$pin instance]
+      set db_inst [sta::sta_to_db_inst $inst]
+      if {[string match ICG* [[$db_inst getMaster] getName]] && [get_property $pin lib_pin_name] in {ENA SE}} {
+        dict set moves [$db_inst getName] $inst
+        dict set flops [$db_inst getName] $db_inst
+      }
+    }
     dict for {flop inst} $flops {
       foreach name [clock_feed $inst $depth] {
         if {[dict exists $clock_insts $name]} {
@@ -175,6 +188,7 @@ foreach depth {2 3} {
   for {set pass 1} {$pass <= 4} {incr pass} {
     set accepted {}
     lassign [figures] setup tns hold
+    set free_floor [expr {min([free_hold], $hold_floor)}]
     dict for {name inst} [leaf_candidates $setup_margin $depth] {
       foreach direction {slower faster} {
         regexp {_(R|L|SL)$} [[[sta::sta_to_db_inst $inst] getMaster] getName] -> vt
@@ -193,8 +207,10 @@ foreach depth {2 3} {
       }
     }
 
-    # Take back the pass's last moves while scan hold falls under the floor
-    while {[llength $accepted] && [free_hold] < $hold_floor} {
+    # Take back the pass's last moves while hold with the test inputs free
+    # is under the floor, or under its figure before the pass where that
+    # was already lower
+    while {[llength $accepted] && [free_hold] < $free_floor} {
       lassign [lindex $accepted end] inst vt
       swap_vt $inst $vt
       set accepted [lrange $accepted 0 end-1]
@@ -217,8 +233,59 @@ for {set round 1} {$round <= 10} {incr round} {
     $round [dict size $cells] {*}[figures]]
 }
 
+# Slow the data cells of each path that is under the hold target by one
+# Vt, SLVT to LVT and LVT to RVT. A slower data cell only delays the
+# arrivals through it, so hold improves everywhere and only setup has to
+# be watched: a swap is kept if the worst setup slack does not fall and the
+# total negative slack falls by no more than 0.1 ps. Clock cells are left
+# alone, and so are flip-flops, whose clock-to-output starts other paths.
+# The target leaves 2 ps over sign-off's bar, since the final report and
+# sign-off extract the layout again (R11: this view read hold 8.1 ps and
+# sign-off 7.7 ps).
+set hold_target 2.0
+proc hold_cells {target} {
+  set cells {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max [expr {$target * 1e-12}] -sort_by_slack] {
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port]} continue
+      set inst [$pin instance]
+      set master [[[sta::sta_to_db_inst $inst] getMaster] getName]
+      set name [[sta::sta_to_db_inst $inst] getName]
+      if {[dict exists $::clock_cells $name] || [regexp {DFF|^SDF} $master]} continue
+      if {[regexp {_(L|SL)$} $master]} {
+        dict set cells $name $inst
+      }
+    }
+  }
+  return $cells
+}
+set hold_moves 0
+for {set round 1} {$round <= 5} {incr round} {
+  set cells [hold_cells $hold_target]
+  if {![dict size $cells]} break
+  set kept 0
+  lassign [figures] setup tns hold
+  dict for {name inst} $cells {
+    regexp {_(R|L|SL)$} [[[sta::sta_to_db_inst $inst] getMaster] getName] -> vt
+    set twin [dict get {SL L L R} $vt]
+    swap_vt $inst $twin
+    lassign [figures] new_setup new_tns new_hold
+    if {$new_setup >= $setup && $new_tns >= $tns - 0.1 && $new_hold >= $hold} {
+      lassign [list $new_setup $new_tns $new_hold] setup tns hold
+      incr kept
+    } else {
+      swap_vt $inst $vt
+    }
+  }
+  incr hold_moves $kept
+  puts [format "eco4: hold round %d, %d of %d cells slowed: setup %.1f ps, TNS %.1f ps, hold %.1f ps" \
+    $round $kept [dict size $cells] $setup $tns $hold]
+  if {!$kept || $hold >= $hold_target} break
+}
+
 report_figures "after swaps"
-puts "eco4: after swaps, [slvt_share], $clock_moves clock moves"
+puts "eco4: after swaps, [slvt_share], $clock_moves clock moves, $hold_moves data cells slowed for hold"
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1
 unset_case_analysis $test_inputs
 report_checks -path_delay min -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1
