@@ -129,7 +129,10 @@ stands and what has not.
        the stage A registers copied by the logic they drive, the rebuilt
        block reads -18.1 ps after global routing and repair, with a TNS of
        -0.27 ns against R7's -22.8 ps and -1.06 ns (run R12, estimate);
-       model ``hcu_pipeline`` passes
+       routed, it reads -18.2 ps after the first ECO round and -19.4 ps
+       after the second, with a TNS of -0.17 ns, in the rounds' view of
+       the extracted layout, which gives sign-off's functional figures
+       (run R13; not a sign-off run); model ``hcu_pipeline`` passes
    * - R9
      - The area under the macro columns is about 77% full with both
        completion queues, the node ingress, stage A and the tag matcher in it.
@@ -155,7 +158,9 @@ stands and what has not.
        65.5%, south 65.8%, south of the channel 65.3%, the same on R11's,
        which moves no cell; passes after the rebuild's global routing
        (run R12): 61.7% to 64.6%, the densest bin 79.0%, before any ECO
-       round
+       round; the same on its routed base layout, then missed after its
+       first ECO round (south of the channel 66.0%, 3,859 hold buffers
+       added, 2,934 of them on scan hops) and its second (66.0%; run R13)
    * - R10
      - ``reg_rdata`` launched by ``clk`` registers cannot be timed against its
        5 ns budget on ``reg_clk``.

@@ -198,6 +198,19 @@ at SS with 5% derates and 27 ps setup uncertainty, functional mode.
      - not run
      - 33,062
 
+   * - R13
+     - The rebuild routed, its drop, two timing ECO rounds (a third
+       stopped) and the threshold-voltage round with clock-gate and hold
+       steps (``r18_rebuild_rounds.rst``)
+     - GDS of the Vt round; sign-off checks slack, electrical, LVS and
+       drop on it, routing and DRC on the second round's layout
+     - +2.9 (sign-off, extracted)
+     - 0
+     - +0.4 at FF (sign-off)
+     - none at global route
+     - no router marker; routing, DRC and LVS checks pass
+     - 33,062
+
 The timing models of R9's layout were written again with the block's derate
 in their input checks and with hold models; that work ran no flow stage and
 is recorded in ``r13_timing_models.rst``.
