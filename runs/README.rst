@@ -210,6 +210,17 @@ at SS with 5% derates and 27 ps setup uncertainty, functional mode.
      - none at global route
      - no router marker; routing, DRC and LVS checks pass
      - 33,062
+   * - R14
+     - ``make signoff`` on R13's final layout from a clean checkout of
+       4361157 (``r19_signoff.rst``)
+     - full sign-off: SIGNOFF PASS; ``make signoff`` fails on region
+       utilization only
+     - +2.9 (sign-off, extracted)
+     - 0
+     - +0.4 at FF (sign-off)
+     - none at global route
+     - no router marker; routing, DRC and LVS checks pass
+     - 33,062
 
 The timing models of R9's layout were written again with the block's derate
 in their input checks and with hold models; that work ran no flow stage and

@@ -8,16 +8,16 @@ hcu,bench_link_rx_single_vc_flits_per_kcycle,500
 hcu,bench_node_rx_single_vc_flits_per_kcycle,500
 hcu,bench_repl_flits_per_kcycle,1000
 hcu,bench_rtr_rx_single_vc_flits_per_kcycle,1000
-hcu,cell_area_um2,19585.5
+hcu,cell_area_um2,19303
 hcu,core_area_um2,33062.3
 hcu,die_area_um2,34684.1
-hcu,excepted_endpoints,5158
+hcu,excepted_endpoints,5020
 hcu,exceptions,20
-hcu,hold_slack_ns,0.007723
+hcu,hold_slack_ns,0.000394
 hcu,max_delays_ns,15.889
 hcu,period_ns,0.889
-hcu,power_mw,98.8747
-hcu,setup_slack_ns,0.000951
-hcu,synth_cells,87574
-hcu,timed_endpoints,123612
-hcu,wire_length_um,1.00704e+06
+hcu,power_mw,98.0453
+hcu,setup_slack_ns,0.00291
+hcu,synth_cells,86835
+hcu,timed_endpoints,124082
+hcu,wire_length_um,986087
