@@ -132,7 +132,10 @@ stands and what has not.
        routed, it reads -18.2 ps after the first ECO round and -19.4 ps
        after the second, with a TNS of -0.17 ns, in the rounds' view of
        the extracted layout, which gives sign-off's functional figures
-       (run R13; not a sign-off run); model ``hcu_pipeline`` passes
+       (run R13; not a sign-off run); after the threshold-voltage round
+       ``make signoff`` reads +2.9 ps, worst from the router completion
+       queue's head slot valid bit into the router transmitter's flit
+       (run R14, SIGNOFF PASS); model ``hcu_pipeline`` passes
    * - R9
      - The area under the macro columns is about 77% full with both
        completion queues, the node ingress, stage A and the tag matcher in it.
@@ -160,7 +163,8 @@ stands and what has not.
        (run R12): 61.7% to 64.6%, the densest bin 79.0%, before any ECO
        round; the same on its routed base layout, then missed after its
        first ECO round (south of the channel 66.0%, 3,859 hold buffers
-       added, 2,934 of them on scan hops) and its second (66.0%; run R13)
+       added, 2,934 of them on scan hops) and its second (66.0%; run R13),
+       and on the final layout of ``make signoff`` (66.0%, run R14)
    * - R10
      - ``reg_rdata`` launched by ``clk`` registers cannot be timed against its
        5 ns budget on ``reg_clk``.

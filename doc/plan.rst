@@ -498,7 +498,34 @@ under 2 ps of hold is tried one Vt slower, SLVT to LVT or LVT to RVT, and
 kept where the worst setup slack does not fall and total negative slack
 falls by no more than 0.1 ps. A slower data cell only delays arrivals, so
 no hold path gets worse. The 2 ps cover the final report's new
-extraction, which read hold 0.4 ps lower than this view on R11.
+extraction, which read hold 0.4 ps lower than this view on R11. The
+margins are in ps, the unit that ``find_timing_paths`` takes; up to commit
+4361157 they were written in seconds, which it read as 0, so on run R14's
+layout the round took only failing paths and its hold step stopped at
++0.4 ps.
+
+An area round follows (``flow/scripts/eco5.tcl``, the flow stage ``eco5``).
+The first timing round takes the area south of the channel from 64.6% to
+66.0%, over the plan's 65% region bar (R9), with hold buffers, wire and
+slew buffers and clock-split buffers. The area round works only on the
+regions over that bar, and on each until it reads 64.0%, a point under
+it. It adds no cell. First it takes out hold buffers whose paths keep
+5 ps of hold without them: the worst hold slack through the buffer, less
+its largest delay at any corner, must stay at 5 ps, and the paths through
+its driver, which takes its loads, must keep 30 ps of setup. Two buffers
+of one chain never go in one pass. Then each data cell with a smaller twin
+of the same function and Vt is tried from the smallest twin up, the
+largest savings first, and the first twin that keeps 30 ps of setup and
+5 ps of hold at its outputs and at its drivers, and 240 ps of slew at its
+outputs, is kept. The test inputs are left free, so hold of both modes is
+read at once and setup on more paths than sign-off's ``func`` times. A
+resized cell keeps its extracted wires in this view. The 30 ps cover the
+drift of a net that is routed again from a new global route (R9: 5 ps on
+average, 13 ps spread). Every net whose pins changed loses its wires and
+guides, and ``eco_route.tcl`` routes the block again as after the timing
+rounds. The threshold-voltage round then runs once more on the routed
+result (the flow stage ``eco6``), which is the layout that ``make signoff``
+reads.
 
 Resets
 ------

@@ -60,7 +60,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route finish eco-repair eco eco2-repair eco2 eco3-repair eco3 eco4 reg-clk-paths reports early check-floorplan check-floorplan-case
+.PHONY: synth floorplan place cts grt route finish eco-repair eco eco2-repair eco2 eco3-repair eco3 eco4 eco5-repair eco5 eco6 reg-clk-paths reports early check-floorplan check-floorplan-case
 
 synth:
 	$(call flow_stage,synth,,$(FLOW_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb)
@@ -171,6 +171,41 @@ eco4: eco2
 	  run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco4.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  && test -f $(FLOW_ECO4_RESULTS)/6_1_fill.odb && $(ORFS_ECO4) do-6_report do-gds,../eco4/6_final.gds,\
 	  rm -f $(FLOW_ECO4_RESULTS)/6_1_fill.odb && $(ORFS_ECO4))
+
+# Area round on the Vt round's routed result, written as the flow variant
+# eco5. The first timing round takes the area south of the channel over the
+# plan's 65% (run R13); eco5.tcl takes out hold buffers and sizes down data
+# cells with slack to spare in the regions over its target, without adding
+# a cell, and eco_route.tcl routes the block again as after the timing
+# rounds.
+FLOW_ECO5_RESULTS := $(FLOW_WORK)/results/asap7/hcu/eco5
+ORFS_ECO5 = $(ORFS_ROUTE) FLOW_VARIANT=eco5 HCU_ECO_SOURCE=../eco4 NUM_CORES=4
+ORFS_ECO5_ROUTE = $(ORFS_ROUTE) FLOW_VARIANT=eco5 HCU_ECO_SOURCE=../eco4 \
+  HCU_ECO_ROUTE_ITERATIONS=9 NUM_CORES=12
+
+eco5-repair: eco4
+	$(call flow_stage,eco5-repair,eco4,flow/scripts/eco5.tcl,\
+	  run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco5.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  && test -f $(FLOW_ECO5_RESULTS)/6_0_eco.odb,../eco5/6_0_eco.odb,\
+	  rm -f $(FLOW_ECO5_RESULTS)/6_0_eco.odb && $(ORFS_ECO5))
+
+eco5: eco5-repair
+	$(call flow_stage,eco5,eco5-repair,flow/scripts/eco_route.tcl,\
+	  run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
+	  && test -f $(FLOW_ECO5_RESULTS)/6_1_fill.odb && $(ORFS_ECO5) do-6_report do-gds,../eco5/6_final.gds,\
+	  rm -f $(FLOW_ECO5_RESULTS)/6_1_fill.odb && $(ORFS_ECO5_ROUTE))
+
+# The Vt round again, on the area round's routed result, written as the
+# flow variant eco6: routing the block again moves its slack by some ps,
+# and eco4.tcl swaps Vt on that layout's own extraction.
+FLOW_ECO6_RESULTS := $(FLOW_WORK)/results/asap7/hcu/eco6
+ORFS_ECO6 = $(ORFS_ROUTE) FLOW_VARIANT=eco6 HCU_ECO_SOURCE=../eco5 NUM_CORES=4
+
+eco6: eco5
+	$(call flow_stage,eco6,eco5,flow/scripts/eco4.tcl,\
+	  run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco4.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  && test -f $(FLOW_ECO6_RESULTS)/6_1_fill.odb && $(ORFS_ECO6) do-6_report do-gds,../eco6/6_final.gds,\
+	  rm -f $(FLOW_ECO6_RESULTS)/6_1_fill.odb && $(ORFS_ECO6))
 
 # The reg_clk paths of the final layout, read on their own (review finding
 # R10), into the final variant's log reg_clk_paths.log

@@ -221,6 +221,16 @@ at SS with 5% derates and 27 ps setup uncertainty, functional mode.
      - none at global route
      - no router marker; routing, DRC and LVS checks pass
      - 33,062
+   * - R15
+     - The Vt round with its margins in ps, the area round, routed, and the
+       Vt round again (``r20_area_round.rst``)
+     - GDS of the last Vt round; regions by ``make measure``
+     - +4.5 (the rounds' view, extracted)
+     - 0
+     - +2.0 (the rounds' view)
+     - none at global route
+     - no router marker
+     - 33,062
 
 The timing models of R9's layout were written again with the block's derate
 in their input checks and with hold models; that work ran no flow stage and

@@ -7,11 +7,13 @@ design = "design.json"
 # times its usual time before it is stopped.
 patience = 4
 
-# The routed layout is the threshold-voltage round's after the second
-# timing round (make signoff passes -D variant=eco4), the third, second or
-# first timing ECO round's (eco3, eco2, eco) or the base flow's (base). All share the synthesized netlist.
+# The routed layout is the threshold-voltage round's on the area round's
+# layout (make signoff passes -D variant=eco6), the area round's (eco5),
+# the threshold-voltage round's after the second timing round (eco4), the
+# third, second or first timing ECO round's (eco3, eco2, eco) or the base
+# flow's (base). All share the synthesized netlist.
 [vars]
-variant = "eco4"
+variant = "eco6"
 
 [files]
 synth = "build/flow/results/asap7/hcu/base/1_2_yosys.v"

@@ -79,7 +79,11 @@ puts "eco4: before swaps, [slvt_share]"
 # Swap the LVT data cells and flip-flops of every path within the margin
 # for SLVT, until no such path has one left. The clock network is left to
 # the next step, because a faster clock buffer moves every flip-flop below it.
-set setup_margin 3e-12
+# Margins are in ps, the libraries' time unit, which find_timing_paths
+# takes for -slack_max. Up to commit 4361157 they were written in seconds
+# (3e-12), so the round took only the failing paths (margin 0) and its
+# hold step only paths under 0 ps.
+set setup_margin 3.0
 proc path_cells {margin} {
   set cells {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
@@ -246,7 +250,7 @@ set hold_target 2.0
 proc hold_cells {target} {
   set cells {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-      -slack_max [expr {$target * 1e-12}] -sort_by_slack] {
+      -slack_max $target -sort_by_slack] {
     foreach pin [[$path_end path] pins] {
       if {[$pin is_top_level_port]} continue
       set inst [$pin instance]
