@@ -164,7 +164,12 @@ stands and what has not.
        round; the same on its routed base layout, then missed after its
        first ECO round (south of the channel 66.0%, 3,859 hold buffers
        added, 2,934 of them on scan hops) and its second (66.0%; run R13),
-       and on the final layout of ``make signoff`` (66.0%, run R14)
+       and on the final layout of ``make signoff`` (66.0%, run R14);
+       passes after the area round, which took out 42 hold buffers and
+       sized down 412 data cells south of the channel (64.8%, densest bin
+       80.8%; runs R15 and R16), but that layout fails sign-off's slew
+       limit at SS on nine ``scan_en`` pins whose buffers the round sized
+       down (run R16)
    * - R10
      - ``reg_rdata`` launched by ``clk`` registers cannot be timed against its
        5 ns budget on ``reg_clk``.
@@ -196,7 +201,13 @@ stands and what has not.
        from a ``reg_`` port; read again on their own on R9's layout
        (``make reg-clk-paths``): +4,766.2 ps (``scan_out[16]``),
        +4,779.5 ps at a ``reg_`` port (``reg_rdata[15]``), worst hold
-       +14.3 ps at FF (``hold_addr[4]`` from ``reg_addr[4]``)
+       +14.3 ps at FF (``hold_addr[4]`` from ``reg_addr[4]``); read again
+       on their own on R15's final layout with its SPEF at SS and FF
+       (``make reg-clk-paths``, ``FINAL=eco6``): worst setup slack in the
+       ``reg_clk`` group +4,764.9 ps at SS (``reg_rdata[0]``, which is
+       also the worst at a ``reg_`` port), worst hold +15.0 ps at FF (the
+       scan input of ``reg_rdata[0]``) and +15.8 ps from a ``reg_`` port
+       (``hold_wdata[0]``)
    * - R11
      - The macro clock pins (50 fF per macro) on a leaf net take its slew past
        the 60 ps limit.

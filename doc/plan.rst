@@ -516,8 +516,10 @@ its driver, which takes its loads, must keep 30 ps of setup. Two buffers
 of one chain never go in one pass. Then each data cell with a smaller twin
 of the same function and Vt is tried from the smallest twin up, the
 largest savings first, and the first twin that keeps 30 ps of setup and
-5 ps of hold at its outputs and at its drivers, and 240 ps of slew at its
-outputs, is kept. The test inputs are left free, so hold of both modes is
+5 ps of hold at its outputs and at its drivers, and 240 ps of slew at
+every pin of its output nets, is kept. (Run R15 read that slew at the
+cell's own output pin only; on long ``scan_en`` nets the far loads then
+went over sign-off's 320 ps at SS, run R16.) The test inputs are left free, so hold of both modes is
 read at once and setup on more paths than sign-off's ``func`` times. A
 resized cell keeps its extracted wires in this view. The 30 ps cover the
 drift of a net that is routed again from a new global route (R9: 5 ps on

@@ -231,6 +231,17 @@ at SS with 5% derates and 27 ps setup uncertainty, functional mode.
      - none at global route
      - no router marker
      - 33,062
+   * - R16
+     - ``make signoff`` on R15's layout from a clean checkout of 51f5f3a
+       (``r21_signoff.rst``)
+     - full sign-off: SIGNOFF FAIL on slew at SS (9 pins); every project
+       script passes
+     - +3.3 (sign-off, extracted)
+     - 0
+     - +3.2 at FF (sign-off)
+     - none at global route
+     - no router marker; routing, DRC and LVS checks pass
+     - 33,062
 
 The timing models of R9's layout were written again with the block's derate
 in their input checks and with hold models; that work ran no flow stage and

@@ -241,9 +241,9 @@ proc hold_endpoints_under {slack} {
 # so setup keeps 30 ps at every pin whose paths the change touches. Hold
 # keeps 5 ps there, the margin that the second round's routed hold
 # buffers needed over sign-off (R13 read +0.4 ps where the rounds'
-# view read the same). The slow corner's slew at a resized cell's output
-# is held to 75% of the 320 ps limit, as repair_design's slew margin is
-# 20% to 40% in the timing rounds.
+# view read the same). The slowest slew on a resized cell's output nets,
+# at any corner, is held to 75% of the 320 ps limit, as repair_design's
+# slew margin is 20% to 40% in the timing rounds.
 set setup_bar 30.0
 set hold_bar 5.0
 set slew_bar [expr {0.75 * 320.0}]
@@ -269,6 +269,23 @@ proc driver_pins {sinst} {
 }
 proc output_pins {sinst} {
   return [get_pins -of_objects $sinst -filter "direction == output"]
+}
+
+# The slew bar holds at every pin of the cell's output nets: on a long net
+# the far loads see more slew than the driver's own pin. In run R15 the
+# bar was read at the driver's pin only, and sign-off (run R16) found nine
+# clock-gate test enables over the 320 ps limit at SS (330.6 ps) below
+# scan_en buffers that the round had sized down from BUFx24 to BUFx4 and
+# from BUFx16f to BUFx2.
+proc net_slew {pin} {
+  set slew [get_property $pin slew_max]
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne ""} {
+    foreach load [get_pins -quiet -of_objects $net] {
+      set slew [expr {max($slew, [get_property $load slew_max])}]
+    }
+  }
+  return $slew
 }
 
 # Hold buffers out. A hold buffer goes if the worst hold slack through it
@@ -367,6 +384,13 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     set hold_after_worst [expr {min($hold_after_worst, [pin_slack [get_pins [lindex $entry 1]] min])}]
   }
   set delays [lsort -real $delays]
+  # The drivers now drive the buffers' loads; their nets' slew is reported,
+  # not held to a bar
+  set driver_slew 0.0
+  dict for {name entry} $chosen {
+    set driver_slew [expr {max($driver_slew, [net_slew [get_pins [lindex $entry 1]]])}]
+  }
+  puts [format "eco5: pass %d, worst slew on the drivers' nets %.1f ps" $pass $driver_slew]
   puts [format "eco5: pass %d, buffer delays %.1f to %.1f ps (median %.1f), worst hold through the drivers after it %.1f ps" \
     $pass [lindex $delays 0] [lindex $delays end] [lindex $delays [expr {[llength $delays] / 2}]] $hold_after_worst]
   if {$estimated != [dict size $chosen]} {
@@ -383,8 +407,8 @@ eco_report "after the hold buffers"
 # Data cells sized down, in the regions still over the target. Each cell
 # with a smaller twin of the same function and Vt is tried from the
 # smallest twin up, and the first that keeps the setup and hold bars at its
-# outputs and at its drivers (whose load falls) and the slew bar at its
-# outputs is kept. The larger savings go first. Flip-flops, clock gates,
+# outputs and at its drivers (whose load falls) and the slew bar on its
+# output nets is kept. The larger savings go first. Flip-flops, clock gates,
 # the clock network and tap cells are left alone.
 set twins {}
 foreach lib_cell [get_lib_cells *] {
@@ -419,7 +443,7 @@ puts "eco5: [llength $candidates] data cells with a smaller twin in the regions 
 proc keeps_bars {sinst drivers} {
   foreach pin [output_pins $sinst] {
     if {[pin_slack $pin max] < $::setup_bar || [pin_slack $pin min] < $::hold_bar
-        || [get_property $pin slew_max] > $::slew_bar} {
+        || [net_slew $pin] > $::slew_bar} {
       return 0
     }
   }
