@@ -70,13 +70,46 @@ constant in both sign-off modes, so no timing path runs through these
 nets and the setup and hold bars did not stop the change either. The
 round's script now holds the bar at every pin of the resized cell's output
 nets, and reports the worst slew on the nets of the drivers that take a
-removed hold buffer's loads. The corrected round has not yet been routed
-or signed off.
+removed hold buffer's loads. The last Vt round's own report (``eco4.tcl``'s
+``report_check_types -max_slew -violators`` in the ``eco6`` log) already
+listed the same nine pins at 330.63 ps and less; that report was not read
+before sign-off ran.
+
+The corrected round's repair ran once on the same input, into the build
+cache, and has not been routed or signed off:
+
+.. code-block:: text
+
+   eco5: 42 hold buffers taken out, 3.06 um2
+   eco5: pass 1, worst slew on the drivers' nets 64.1 ps
+   eco5: 409 data cells sized down, 31.22 um2
+   eco5: after the round, south of the channel 64.85%
+   eco5: 0 instances added, 42 removed, 409 resized, 718 nets to route again
+
+With the bar on every pin of the net it sizes down three cells fewer and
+leaves the area south of the channel at 64.85%, in its own count.
 
 Project's own scripts
 ---------------------
 
-See the lines below, from the same run.
+.. code-block:: text
+
+   four_state: PASS
+   scan_shift: PASS
+   port_register_skew: PASS largest spread 50.7 ps (link) at SS, parasitics from spef
+   region_utilization: PASS densest bin 80.8% at (0, 30) um
+   slvt_share: PASS 2.9% (3165 of 108974 cells)
+   forwarding_loop_slack: PASS 155.3 ps (lane 7) at SS, clocks propagated, parasitics from spef
+   measure: PASS, figures in build/measure
+   views_check: 0 failures
+   views-check: PASS (routed stage, build/flow/results/asap7/hcu/eco6/6_final.odb)
+   make signoff: failed: signoff
+
+Every project script passes; region utilization passes on a final layout for the first
+time since R6's (south of the channel 64.8%). In the views check the largest
+difference between a model and its reference is -21.6 ps (SS hold at the
+inputs, ``node_rx_flit[103]``, against sign-off's +15.8 ps), within its
+25 ps tolerance; on R14 it was 7.7 ps.
 
 What stays open
 ---------------
