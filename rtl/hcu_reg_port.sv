@@ -135,21 +135,33 @@ module hcu_reg_port (
   end
 
   // clk side: read data hold
+  // The read data is loaded once for each request flag. A core reset
+  // repeats an access whose flag is still high, while reg_clk may load
+  // reg_rdata from a done flag raised before the reset, so the repeat must
+  // not change it. The loaded flag therefore has no core reset and falls
+  // only with the synchronized request flag.
+  logic        rdata_loaded;
+  logic        rdata_load;
   logic [31:0] rdata_hold;
   logic        rdata_hold_clk;
+
+  assign rdata_load = access_valid && !rdata_loaded;
+
+  always_ff @(posedge clk) begin
+    rdata_loaded <= req_sync && (rdata_loaded || access_valid);
+  end
 
   hcu_clock_gate u_rdata_hold_gate (
     .clk(clk),
     .rst(rst),
-    .enable(access_valid),
+    .enable(rdata_load),
     .scan_en(scan_en),
     .gated_clk(rdata_hold_clk)
   );
 
-  // Keep the read data through a core reset, because reg_clk may load it
-  // from a done flag raised before the reset.
+  // Keep the read data through a core reset
   always_ff @(posedge rdata_hold_clk) begin
-    if (access_valid) begin
+    if (rdata_load) begin
       rdata_hold <= access_write ? 32'd0 : access_rdata;
     end
   end
