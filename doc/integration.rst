@@ -159,8 +159,10 @@ cycle after ``reg_rst_n`` is released.
 ``rst_n`` must also reset the far end of each of the six credit interfaces
 together with the unit, because the credit counters at both ends restart at
 zero. The two ends may leave reset in either order, but within 12 ``clk``
-cycles of each other. Cycle 0 is the first cycle in which an end's synchronized
-reset is low. From cycle 0 each end counts the credit pulses that it receives,
+cycles of each other. Cycle 0 begins at the second rising edge of ``clk`` after
+``rst_n`` rises (one edge later when the first synchronizer stage misses the
+release), and in ``test_mode`` it is the cycle in which ``rst_n`` rises. From
+cycle 0 each end counts the credit pulses that it receives,
 and from cycle 16 it returns its initial credits, one pulse per free slot. The
 unit drives ``*_rx_credit`` to ``2'b11`` in cycles 16 to 19, and the far end
 must also wait 16 cycles. The wait covers the 12-cycle skew, two cycles for the

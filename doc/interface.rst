@@ -165,7 +165,8 @@ Credit interfaces
 Each of the six flit interfaces is credit based, with one credit counter per
 VC at the sender (per class and VC toward the router and the node). A credit
 is a one-cycle pulse on one bit of ``*_credit`` that returns one buffer slot.
-Several bits may pulse in one cycle.
+Several bits may pulse in one cycle. A far end may have 1 to 7 buffer slots per
+credit counter and may return its credits with any delay.
 
 Each ingress (``link_rx``, ``node_rx``, ``rtr_rx``) has a 4-entry buffer per
 VC, so a sender starts with 4 credits per VC. A flit goes straight from the
@@ -201,8 +202,9 @@ Credit counters reset to zero. While the core is in reset, the unit ignores
 ``*_rx_valid`` and ``*_tx_credit``, drives no credit pulse and holds every
 ``*_tx_valid`` low.
 
-Cycle 0 is the first cycle in which the core's synchronized reset is low.
-From cycle 0 the egress counts every credit pulse. From cycle 16 each ingress
+Cycle 0 begins at the second rising edge of ``clk`` after ``rst_n`` rises (one
+edge later when the first synchronizer stage misses the release), and in
+``test_mode`` it is the cycle in which ``rst_n`` rises. From cycle 0 the egress counts every credit pulse. From cycle 16 each ingress
 returns its initial credits, one pulse per free slot: ``*_rx_credit`` is
 ``2'b11`` in cycles 16 to 19.
 
@@ -231,7 +233,8 @@ whatever an earlier block left in the buffer.
 
 A flit slot completes when its arrivals reach the entry's expected count,
 which is taken from the flit that opened the entry. The combined flit leaves
-at once. The entry is freed when all four of its flit slots have completed.
+at once. The entry is freed when all four of its flit slots have completed. A
+tag must not be sent again for a new block until its entry has been freed.
 
 Combined flit
 ~~~~~~~~~~~~~
@@ -269,7 +272,8 @@ Throughput
 ~~~~~~~~~~
 
 With ``LANES`` = 16 the accumulators take one charge flit per cycle, from any
-mix of queues and including back-to-back flits to one slot, with no bubble.
+mix of queues and including back-to-back flits to one slot, with no bubble
+while the completion queue of each flit has room.
 With ``LANES`` = 8 they take one flit every two cycles.
 
 Completion queues
@@ -341,7 +345,9 @@ Errors
 ------
 
 A flit that breaks the rules below is counted in its error register. A
-dropped flit still returns its credit.
+dropped flit still returns its credit. A flit is counted in one register only:
+a flit of the wrong class in ``ERR_CLASS`` alone, and a contribution to a
+completed slot in ``ERR_EXTRA`` alone.
 
 .. list-table::
    :header-rows: 1
@@ -374,7 +380,8 @@ Accesses use a four-phase handshake on ``reg_clk``. The master raises
 ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds all
 four until ``reg_ack`` is high. It then lowers ``reg_req`` and must not raise
 it again until ``reg_ack`` is low. ``reg_rdata`` holds the read data while
-``reg_ack`` is high and is zero otherwise, and after a write.
+``reg_ack`` is high and is zero otherwise, and after a write. ``reg_clk`` may
+stop while ``reg_req`` and ``reg_ack`` are both low.
 
 A write has taken effect in the core when ``reg_ack`` rises. A read returns the
 register's value at some cycle between the rise of ``reg_req`` and the rise of
@@ -388,7 +395,8 @@ Registers
 ~~~~~~~~~
 
 Addresses are word addresses on ``reg_addr``. Unlisted addresses read zero and
-ignore writes. Every register is in the core clock domain.
+ignore writes. Bits outside the listed fields read zero and ignore writes, and
+writes to ``STATUS`` are ignored. Every register is in the core clock domain.
 
 .. list-table::
    :header-rows: 1
@@ -459,10 +467,10 @@ Meeting requests
        either.
    * - ``CTRL`` written during traffic
      - The new value applies from some cycle before ``reg_ack`` rises.
-   * - Contribution that reaches stage A in the cycle in which its block's
-       last flit slot completes
-     - Dropped and counted in ``ERR_EXTRA``. One cycle later the same flit
-       opens a new entry.
+   * - Contribution issued in the cycle after its block's last contribution,
+       which only ``LANES`` = 16 allows
+     - Dropped and counted in ``ERR_EXTRA``. Issued later, it opens a new
+       entry.
    * - Error counted in the cycle of a clearing write
      - The clear wins and that error is not counted.
    * - Egress credit pulse in the cycle the egress sends on that VC
@@ -486,8 +494,11 @@ own clock domain. In ``test_mode`` the pins drive the resets directly.
        holding registers, credit counters and every register to its reset
        value. Flits inside the unit are lost. An access whose ``reg_req`` is
        still high when the core leaves reset is carried out after the reset,
-       again if the core had already done it. A write acknowledged before or
-       during the reset is cleared by it like every other register.
+       again if the core had already done it, and one whose ``reg_req`` fell
+       less than 3 ``reg_clk`` cycles before the core leaves reset may be. A
+       read carried out again may return the value from before or after the
+       reset. Any other write acknowledged before or during the reset is
+       cleared by it like every other register.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - Clears the register-port side on ``reg_clk``. Registers in the core and
