@@ -546,7 +546,11 @@ completion queues, holding registers, credit counters and control registers
 return to their reset values, and flits inside the unit are lost. The far end
 of each credit interface is reset with the unit (R7). The register side keeps
 its request. After the core leaves reset, its request synchronizer sees the
-held request again within two cycles and the access is carried out.
+held request again within two cycles and the access is carried out. The held
+read data is loaded only once for each request flag, by a flag that the core
+reset does not clear, because ``reg_clk`` may still load ``reg_rdata`` from a
+done flag raised before the reset. A read repeated after its first execution
+had loaded the held read data therefore returns that value.
 
 ``reg_rst_n`` alone clears the register side on ``reg_clk`` and leaves the core
 registers and traffic alone. The internal request flag falls. If the core had

@@ -67,7 +67,7 @@ reason = "four-phase request flag into clk and done flag back into reg_clk, each
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.hold_write", "u_reg_port.hold_addr", "u_reg_port.hold_wdata", "u_reg_port.rdata_hold"]
-reason = "request fields held from the edge that raises the request flag and read data held before the done flag rises, each taken only when the synchronized flag qualifies it"
+reason = "request fields held from the edge that raises the request flag until the flag falls; read data loaded once for each request flag, before the done flag rises, and kept through a core reset until the flag falls; each taken only when the synchronized flag qualifies it"
 
 # Resets
 

@@ -16,26 +16,6 @@ if ! grep -q "localparam int LANES = $lanes;" "$work/rtl/hcu_pkg.sv"; then
   exit 1
 fi
 
-# The kit's Verilog model of the clock gate needs a timing simulator, so a
-# behavioural model of the one cell that the RTL instantiates is written here.
-cat > "$work/icg_cell.sv" <<'EOF'
-module ICGx1_ASAP7_75t_R (
-  input  logic CLK,
-  input  logic ENA,
-  input  logic SE,
-  output logic GCLK
-);
-
-  logic enable_latch;
-
-  always_latch begin
-    if (!CLK) enable_latch = ENA | SE;
-  end
-
-  assign GCLK = CLK & enable_latch;
-
-endmodule
-EOF
 
 # read the file lists and runs from design.json
 design_files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" | sed "s#rtl/#$work/rtl/#g")
@@ -46,7 +26,7 @@ python3 -c "import json; [print(p) for p in json.load(open('design.json'))['benc
 # build
 echo "bench_lanes$lanes: building with LANES = $lanes"
 if ! verilator --binary --timing -Wno-fatal -j 4 --top-module hcu_tb -I"$work/rtl" \
-    $design_files "$work/icg_cell.sv" $bench_files --Mdir "$work/obj" -o hcu_tb > "$work/build.log" 2>&1; then
+    $design_files tests/sim/icg_cell.sv $bench_files --Mdir "$work/obj" -o hcu_tb > "$work/build.log" 2>&1; then
   grep -E '%Error|error:' "$work/build.log" | head -20
   echo "bench_lanes$lanes: FAIL (build, see $work/build.log)"
   exit 1

@@ -1,9 +1,9 @@
-# Four-state reset check and scan shift simulation
+# Four-state reset check, register port check and scan shift simulation
 
 SCAN_ODB ?= $(FINAL_RESULTS)/6_final.odb
 SCAN_REPORT ?= build/flow/reports/asap7/hcu/base/scan_chains.txt
 
-.PHONY: four-state four-state-case scan-shift scan-shift-case
+.PHONY: four-state four-state-case reg-port reg-port-case scan-shift scan-shift-case
 
 four-state:
 	sh tests/four_state/four_state.sh
@@ -21,6 +21,24 @@ four-state-case:
 	  echo "four-state-case: FAIL (the check did not reject the case, see $$log)"; exit 1; \
 	fi; \
 	echo "four-state-case: PASS, the check named link_tx_valid"
+
+reg-port:
+	sh tests/reg_port/reg_port.sh
+
+# Show the check rejecting a register port that reloads its held read data
+# when a core reset repeats a read. Every phase must reach its summary, and
+# the check must name rdata_hold.
+reg-port-case:
+	@mkdir -p build/reg_port
+	@log=build/reg_port/case.log; status=0; \
+	echo "reg-port-case: running the check on tests/cases/reg_port_reload.sed"; \
+	sh tests/reg_port/reg_port.sh tests/cases/reg_port_reload.sed > $$log 2>&1 || status=$$?; \
+	grep -E '^reg_port: ([0-9]+ cases, |FAIL \(|phase .* did not reach)' $$log || true; \
+	if [ $$status -eq 0 ] || ! grep -qE '^reg_port: [0-9]+ cases, ' $$log || grep -q 'did not reach its summary' $$log \
+	  || ! grep -q '^reg_port: FAIL rdata_hold ' $$log; then \
+	  echo "reg-port-case: FAIL (the check did not reject the case, see $$log)"; exit 1; \
+	fi; \
+	echo "reg-port-case: PASS, the check named rdata_hold"
 
 scan-shift:
 	SCAN_ODB=$(SCAN_ODB) SCAN_REPORT=$(SCAN_REPORT) sh tests/scan/scan_shift.sh

@@ -79,33 +79,13 @@ if [ -n "$case_file" ]; then
   [ $changed -gt 0 ] || fail "case $case_file changes no RTL file"
 fi
 
-# The kit's Verilog model of the clock gate needs a timing simulator, so a
-# behavioural model of the one cell that the RTL instantiates is written here.
-cat > "$work/icg_cell.sv" <<'EOF'
-module ICGx1_ASAP7_75t_R (
-  input  logic CLK,
-  input  logic ENA,
-  input  logic SE,
-  output logic GCLK
-);
-
-  logic enable_latch;
-
-  always_latch begin
-    if (!CLK) enable_latch = ENA | SE;
-  end
-
-  assign GCLK = CLK & enable_latch;
-
-endmodule
-EOF
 
 # compile
 design_files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" | sed "s#rtl/#$work/rtl/#g")
 [ -n "$design_files" ] || fail "no files in design.json"
 echo "four_state: compiling with iverilog -g2012 -gno-assertions"
 if ! iverilog -g2012 -gno-assertions -I"$work/rtl" -s hcu_four_state_tb -o "$work/hcu_four_state.vvp" \
-    $design_files tb/macro/fakeregfile_128x64.sv "$work/icg_cell.sv" tests/four_state/hcu_four_state_tb.sv \
+    $design_files tb/macro/fakeregfile_128x64.sv tests/sim/icg_cell.sv tests/four_state/hcu_four_state_tb.sv \
     > "$work/compile.log" 2>&1; then
   grep -v '^.*sorry: constant selects' "$work/compile.log" | head -20
   fail "compile, see $work/compile.log"
