@@ -775,12 +775,12 @@ utilization, 1.5 times as tall as it is wide. Twelve copies of the block line
 the die edge, which is why the starting utilization is low. About 28,000
 flip-flops at 0.36 um\ :sup:`2` (``SDFHx1``) and 24,000 logic cells give about
 12,600 um\ :sup:`2` of cells. With 2,250 um\ :sup:`2` of macros the core is
-about 26,500 um\ :sup:`2`, or 133 x 199 um. The floorplan script computes the
-outline from the synthesized netlist and snaps it to 8 rows in height and 8
-sites in width.
+about 26,500 um\ :sup:`2`, or 133 x 199 um.
 
 The outline was fixed at RTL freeze, from the scan-inserted netlist of the
-frozen RTL at 56% and 1.5:1:
+frozen RTL at 56% and 1.5:1, snapped to 8 rows in height and 8 sites in
+width. The floorplan script takes it from the flow settings and reports the
+utilization of the netlist at hand:
 
 .. list-table::
    :header-rows: 1

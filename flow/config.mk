@@ -39,10 +39,11 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # floorplan
-# The core is sized in floorplan.tcl from the synthesized cell area, counting
-# each flip-flop as the scan flop that replaces it.
-export HCU_UTILIZATION = 0.56
-export HCU_ASPECT = 1.5
+# The outline is fixed: a core of 148.608 x 222.480 um, sized at RTL freeze
+# for 56% utilization of the scan netlist at 1.5:1, inside a 2.16 um margin,
+# so the die is 152.928 x 226.800 um.
+export HCU_CORE_WIDTH = 148.608
+export HCU_CORE_HEIGHT = 222.480
 export HCU_CORE_MARGIN = 2.16
 export HCU_LANE_CHANNEL = 24.04
 export PRE_FLOORPLAN_TCL = $(HCU_ROOT)/flow/scripts/floorplan.tcl

@@ -131,7 +131,7 @@ if {$floorplan_file eq $placed_file} {
 set micron [$block getDbUnitsPerMicron]
 
 # settings
-foreach {name expected} {HCU_UTILIZATION 0.56 HCU_ASPECT 1.5} {
+foreach {name expected} {HCU_CORE_WIDTH 148.608 HCU_CORE_HEIGHT 222.480} {
   if {![dict exists $settings $name] || [dict get $settings $name] != $expected} {
     fail settings "$name must be $expected"
   }

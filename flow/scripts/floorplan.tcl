@@ -1,8 +1,8 @@
 # HCU core size
 
 # Sum the synthesized cell area. Each DFFHQN counts as the SDFH of like
-# drive that replaces it after the floorplan, so the core is sized for the
-# scan netlist.
+# drive that replaces it after the floorplan, so the utilization is the scan
+# netlist's.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -23,19 +23,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for the target utilization and aspect ratio
-set utilization $::env(HCU_UTILIZATION)
-set aspect $::env(HCU_ASPECT)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set width [expr {sqrt($core_area / $aspect)}]
-
-# Snap the height to 8 rows (2.16 um, also 45 M4 tracks) and the width to
-# 8 sites (0.432 um, also 9 M5 tracks), so that the north edge lies on a row
-# boundary and on the macros' pin grid.
-set height_step 2.16
-set width_step 0.432
-set height [expr {round($width * $aspect / $height_step) * $height_step}]
-set width [expr {round($width / $width_step) * $width_step}]
+# Take the outline fixed at RTL freeze
+# The core was sized then for the target utilization and aspect ratio, and
+# its height is a multiple of 8 rows (2.16 um, also 45 M4 tracks) and its
+# width of 8 sites (0.432 um, also 9 M5 tracks), so that the north edge lies
+# on a row boundary and on the macros' pin grid. Later netlists keep it.
+set width $::env(HCU_CORE_WIDTH)
+set height $::env(HCU_CORE_HEIGHT)
 
 set margin $::env(HCU_CORE_MARGIN)
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
