@@ -242,6 +242,17 @@ at SS with 5% derates and 27 ps setup uncertainty, functional mode.
      - none at global route
      - no router marker; routing, DRC and LVS checks pass
      - 33,062
+   * - R17
+     - The register port's read data loaded once for each request, rebuilt
+       from synthesis (``r22_register_port.rst``)
+     - routed layout of the first timing round; crossing, equivalence and
+       ``rtl`` checks on the base layout
+     - -27.5 (estimate after global routing)
+     - -1.56
+     - +7.3 (estimate)
+     - none at global route
+     - no router marker on the base layout
+     - 33,062
 
 The timing models of R9's layout were written again with the block's derate
 in their input checks and with hold models; that work ran no flow stage and

@@ -198,3 +198,44 @@ request flag.
 
 These are checks of the base layout, not of the final one, which the ECO
 rounds change.
+
+First timing round
+------------------
+
+.. code-block:: text
+
+   eco: before repair
+   worst slack max -69.2
+   tns max -5347.1
+   worst slack min -4.2
+   eco_clock: 41 clock leaves split, 123 drivers added, 123 of them with a copy of their clock gate
+   eco_clock: mean arrival slow 323.4 fast 208.4 ps, 3375 port registers, worst +31.9 ps from the mean, 4 moved, 0 left:
+   [INFO RSZ-0094] Found 419 endpoints with setup violations.
+   [INFO RSZ-0046] Found 3842 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1725 hold buffers.
+   eco: after repair
+   worst slack max 4.1
+   tns max 0.0
+   worst slack min 15.0
+   eco: 4832 instances added, 10988 nets to route again
+
+The round's repair met setup and hold in the flow's view, as in R13
+(-49.8 ps before, +8.2 ps and +15.0 ps after, 3,056 hold buffers).
+
+The round's router took every net again from its guides:
+
+.. code-block:: text
+
+   eco: wires taken off 99844 nets, 110935 nets to route, guides taken off 300 edited clock nets
+   [INFO DRT-0199]   Number of violations = 46469.
+   [INFO DRT-0199]   Number of violations = 5068.
+   [INFO DRT-0199]   Number of violations = 3331.
+   [INFO DRT-0199]   Number of violations = 49.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 10:26:02, elapsed time = 01:00:10, memory = 35215.03 (MB), peak = 43405.68 (MB)
+   Total wire length = 985854 um.
+
+No marker is left, in 60 minutes at 12 threads with a peak of 43.4 GB
+(R13: 57 minutes, 41.6 GB).
