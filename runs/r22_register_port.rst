@@ -239,3 +239,42 @@ The round's router took every net again from its guides:
 
 No marker is left, in 60 minutes at 12 threads with a peak of 43.4 GB
 (R13: 57 minutes, 41.6 GB).
+
+Read on the first round's routed extraction by the second round, before
+its own repair (R13: -18.2 ps and -4.0 ps after the leaf split):
+
+.. code-block:: text
+
+   eco: done in 4126 s
+   eco2: before repair, functional mode
+   worst slack max -21.2
+   tns max -480.0
+   worst slack min -3.8
+   eco2: 27 split leaves and 27 new leaves estimated, 27 new leaf inputs joined to the extraction
+   eco2: after the leaf split, functional mode
+   worst slack max -20.9
+   tns max -150.9
+   worst slack min -5.3
+
+Its repair:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 147 endpoints with setup violations.
+   [INFO RSZ-0046] Found 217 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 197 hold buffers.
+   eco2: after repair, functional mode
+   worst slack max 8.9
+   tns max 0.0
+   worst slack min 10.0
+   eco2: 250 instances added, 0 removed, 1124 nets to route again
+
+R13's second round ended its repair at +10.7 ps and +10.0 ps.
+
+Not run in this session
+-----------------------
+
+The second round's routing, the Vt round (``eco4``), the area round (``eco5``), the Vt round
+again (``eco6``), ``make signoff`` with the sign-off command on the final
+layout, the four-state check, the scan shift simulation, the measurements
+(region utilization among them) and the views have not run on R17.
