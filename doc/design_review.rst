@@ -135,7 +135,10 @@ stands and what has not.
        (run R13; not a sign-off run); after the threshold-voltage round
        ``make signoff`` reads +2.9 ps, worst from the router completion
        queue's head slot valid bit into the router transmitter's flit
-       (run R14, SIGNOFF PASS); model ``hcu_pipeline`` passes
+       (run R14, SIGNOFF PASS); on the head's RTL, rebuilt from synthesis
+       through every round of ``make signoff``, it reads +3.1 ps, worst from the
+       link receiver's VC 1 header select into the tag matcher's occupied
+       flags (run R17, SIGNOFF FAIL on slew); model ``hcu_pipeline`` passes
    * - R9
      - The area under the macro columns is about 77% full with both
        completion queues, the node ingress, stage A and the tag matcher in it.
@@ -169,7 +172,11 @@ stands and what has not.
        sized down 412 data cells south of the channel (64.8%, densest bin
        80.8%; runs R15 and R16), but that layout fails sign-off's slew
        limit at SS on nine ``scan_en`` pins whose buffers the round sized
-       down (run R16)
+       down (run R16); missed on the head's rebuilt layout (south of the
+       channel 66.28% before the area round and 65.2% after it, which ran
+       out of candidates; densest bin 83.2%), whose area round also sized
+       down two buffers in a row on a clock-gate enable net that then
+       fails sign-off's slew limit at SS on four pins (run R17)
    * - R10
      - ``reg_rdata`` launched by ``clk`` registers cannot be timed against its
        5 ns budget on ``reg_clk``.

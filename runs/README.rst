@@ -245,13 +245,14 @@ at SS with 5% derates and 27 ps setup uncertainty, functional mode.
    * - R17
      - The register port's read data loaded once for each request, rebuilt
        from synthesis (``r22_register_port.rst``)
-     - routed layout of the first timing round; crossing, equivalence and
-       ``rtl`` checks on the base layout
-     - -27.5 (estimate after global routing)
-     - -1.56
-     - +7.3 (estimate)
+     - full sign-off on the final layout (``eco6``) from commit f31e003:
+       SIGNOFF FAIL on slew at SS (4 pins); region utilization fails
+       (65.2%), every other project script passes
+     - +3.1 (sign-off, extracted)
+     - 0
+     - +5.1 at FF (sign-off)
      - none at global route
-     - no router marker on the base layout
+     - no router marker; routing, DRC and LVS checks pass
      - 33,062
 
 The timing models of R9's layout were written again with the block's derate

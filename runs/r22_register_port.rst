@@ -2,8 +2,11 @@ Run R17: the register port's read data, and a rebuild from synthesis
 ====================================================================
 
 Run R17 rebuilds ``hcu`` from synthesis for one RTL change in the register
-port. It is not finished: this record gives the stages that it reached and
-what was checked on the way.
+port, through every ECO round of ``make signoff`` and the full sign-off.
+The sign-off command ends in SIGNOFF FAIL on one check, slew at SS (four
+pins, up to 337.8 ps against 320 ps), and of the project's own scripts
+only region utilization fails (65.2% south of the channel against the
+plan's 65%). Both misses come from the area round (``eco5``).
 
 The defect
 ----------
@@ -271,10 +274,249 @@ Its repair:
 
 R13's second round ended its repair at +10.7 ps and +10.0 ps.
 
-Not run in this session
+Second round's routing
+----------------------
+
+The next session continued the chain with ``make signoff
+SIGNOFF_FLAGS=--record`` in the same checkout, brought forward to commit
+f31e003, which changed only records; every stage up to ``eco2-repair``
+kept its key. The second round's router took every net again from its
+guides:
+
+.. code-block:: text
+
+   eco: wires taken off 110061 nets, 111185 nets to route, guides taken off 0 edited clock nets
+   [INFO DRT-0199]   Number of violations = 46880.
+   [INFO DRT-0199]   Number of violations = 5385.
+   [INFO DRT-0199]   Number of violations = 3620.
+   [INFO DRT-0199]   Number of violations = 45.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 10:55:24, elapsed time = 01:01:59, memory = 32981.35 (MB), peak = 41436.18 (MB)
+   Total wire length = 986475 um.
+   eco2: done in 4199 s
+
+No marker is left, in 62 minutes at 12 threads (R13: 55 minutes, 45.2 GB).
+
+Threshold-voltage round
 -----------------------
 
-The second round's routing, the Vt round (``eco4``), the area round (``eco5``), the Vt round
-again (``eco6``), ``make signoff`` with the sign-off command on the final
-layout, the four-state check, the scan shift simulation, the measurements
-(region utilization among them) and the views have not run on R17.
+.. code-block:: text
+
+   eco4: before swaps: setup -13.4 ps, TNS -625.3 ps, hold 2.0 ps, hold with the test inputs free 2.0 ps
+   eco4: before swaps, 3085 SLVT of 109027 cells (2.83%)
+   eco4: after the data swaps: setup -4.0 ps, TNS -52.3 ps, hold 2.0 ps, hold with the test inputs free 2.0 ps
+   eco4: clock u_tag_match.u_occupied_gate.u_icg_leaf L to R: setup 3.0 ps, TNS 0.0 ps, hold 2.0 ps
+   eco4: after swaps: setup 3.0 ps, TNS 0.0 ps, hold 2.0 ps, hold with the test inputs free 2.0 ps
+   eco4: after swaps, 3396 SLVT of 109027 cells (3.11%), 1 clock moves, 0 data cells slowed for hold
+   eco4: done in 1200 s
+
+The round reads the second round's own extraction, so its view is that of
+the routed layout (R13: -19.4 ps before, +2.9 ps after, 2.87% SLVT). Its
+slew report (``report_check_types -max_slew -max_capacitance -violators``)
+lists no pin.
+
+Area round
+----------
+
+.. code-block:: text
+
+   eco5: before the round, west band 63.31%
+   eco5: before the round, east band 64.26%
+   eco5: before the round, south band 64.72%
+   eco5: before the round, south of the channel 66.28%
+   eco5: regions over the plan's 65.0%, worked to 64.0%: south of the channel
+   eco5: pass 1, worst slew on the drivers' nets 76.9 ps
+   eco5: 79 hold buffers taken out, 5.76 um2
+   eco5: 578 data cells with a smaller twin in the regions over the target
+   eco5: 360 data cells sized down, 25.94 um2
+   eco5: after sizing: functional mode setup 3.0 ps, TNS 0.0 ps, hold 2.0 ps; test inputs free: setup -64.2 ps, hold 2.0 ps
+   eco5: after the round, south of the channel 65.18%
+   eco5: 0 instances added, 79 removed, 360 resized, 675 nets to route again
+
+The round ran out of candidates above its target: its third hold buffer
+pass found none, and each data cell that it left fails the setup bar
+(30 ps), the hold bar (5 ps) or the slew bar at a pin that the change
+touches in every smaller twin. Flip-flops, clock gates and the clock
+network are not changed by the round. It leaves the area
+south of the channel at 65.18%, over the plan's 65% bar (R15: 66.03% to
+64.82%, with 42 hold buffers and 412 data cells). The region starts 0.25
+points denser than R13's, with 79 removable hold buffers against 42.
+
+Area round's routing and the Vt round again
+-------------------------------------------
+
+.. code-block:: text
+
+   eco: wires taken off 110431 nets, 111106 nets to route, guides taken off 0 edited clock nets
+   [INFO DRT-0199]   Number of violations = 48400.
+   [INFO DRT-0199]   Number of violations = 5749.
+   [INFO DRT-0199]   Number of violations = 3642.
+   [INFO DRT-0199]   Number of violations = 55.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 07:53:08, elapsed time = 00:44:22, memory = 35340.46 (MB), peak = 41190.08 (MB)
+   Total wire length = 987069 um.
+   eco5: done in 3044 s
+   eco4: before swaps: setup -10.8 ps, TNS -82.8 ps, hold 5.1 ps, hold with the test inputs free 5.1 ps
+   eco4: after swaps: setup 3.1 ps, TNS 0.0 ps, hold 5.1 ps, hold with the test inputs free 5.1 ps
+   eco4: after swaps, 3459 SLVT of 108948 cells (3.17%), 0 clock moves, 0 data cells slowed for hold
+   eco6: done in 787 s
+
+The last Vt round's slew report (``report_check_types -max_slew
+-max_capacitance -violators``, both corners loaded, on the area round's
+routed extraction) lists four pins:
+
+.. code-block:: text
+
+   wire20823/A                           320.00  337.80  -17.80 (VIOLATED)
+   u_rtr_rx.g_vc[0].g_entry[3].u_entry_gate.u_icg_clone_21/ENA  320.00  336.78  -16.78 (VIOLATED)
+   u_rtr_rx.g_vc[0].g_entry[3].u_entry_gate.u_icg_clone_25/ENA  320.00  330.00  -10.00 (VIOLATED)
+   u_rtr_rx.g_vc[0].g_entry[3].u_entry_gate.u_icg_clone_24/ENA  320.00  329.60   -9.60 (VIOLATED)
+
+The first Vt round's report, before the area round, lists none, nor does
+the area round's own report after its changes.
+
+.. image:: r22_final_layout.png
+   :width: 400
+   :alt: Routed final layout of run R17 (eco6), cells coloured by unit
+
+The picture is the final layout (``eco6``'s ``6_final.def``) drawn by
+``flow/scripts/layout_picture.py``.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` in the same checkout at commit
+f31e003, on the final layout (``eco6``), with nothing else on the machine
+but a scratch copy of the area round (below) on 4 threads:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 462 s
+           fail slew/func/SS: 4 pins over; worst wire20823/A 0.3378 ns (at most 0.32), u_rtr_rx.g_vc[0].g_entry[3].u_entry_gate.u_icg_clone_21/ENA 0.3368 ns (at most 0.32)
+           fail slew/shift/SS: 4 pins over; worst wire20823/A 0.3378 ns (at most 0.32), u_rtr_rx.g_vc[0].g_entry[3].u_entry_gate.u_icg_clone_21/ENA 0.3368 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 465 s
+   PASS  rtl          7 of 7 items passed, 1031 s
+           note: not a full proof: 14 of 89717 compare points rest on 20000 random cycles (u_node_completion.g_age[0].row_bits[0], u_node_completion.g_age[1].row_bits[1], u_node_completion.g_age[2].row_bits[2] and 11 more)
+   PASS  routing      6 of 6 items passed, 1300 s
+   PASS  clocks       16 of 16 items passed, 2997 s
+   SIGNOFF FAIL hcu (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passes: lock, size, placement, structure, grid, design,
+macros, bench, crossings, coverage, equivalence, LVS, parasitics, corners,
+power, gate-level simulation, drop, DRC (74 of the die's 368 windows),
+mutants, exceptions, constrained, SDC and goals. The figures are in
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   setup/func/SS : 0.003075 ns (at least 0), u_link_rx.g_vc[1].g_header_head.header_select[0]$_DFF_P_/QN to u_tag_match.occupied[20]$_SDFFE_PP0P_/D
+   hold/func/FF : 0.005107 ns (at least 0), u_link_rx.g_vc[1].g_entry[1].value[225]$_DFF_P_/QN to u_link_rx.g_vc[1].g_entry[1].value[231]$_DFF_P_/SI
+   slew/func/TT : 52.712 ps (at most 60), u_node_rx.g_vc[0].g_entry[0].value[48]$_DFF_P_/CLK; 0 of 28875 pins over
+   slew/func/TT : 0 pins over; worst wire20823/A 0.3073 ns (at most 0.32)
+   slew/func/FF : 0 pins over; worst wire20823/A 0.2964 ns (at most 0.32)
+   port_skew/func/SS/clk : 0.025744 ns (at most 0.04445), u_rtr_rx.port_values[411]$_DFF_P_/CLK at 0.3512, mean 0.3254; 0 of 3400 port registers over
+   drop/VDD : 2.3073 % (at most 3), 16.2 mV at u_psum_buffer.g_macro[6].u_sram.u_macro (92.664, 140.784)
+   drop/VSS : 2.2946 % (at most 3), 16.1 mV at u_psum_buffer.g_macro[2].u_sram.u_macro (60.264, 140.4)
+
+The crossing check takes ``rdata_hold`` into ``reg_rdata`` under the
+qualified entry on the final layout, and the equivalence and ``rtl``
+checks compare it with the head's RTL.
+
+The project's scripts in ``make signoff``:
+
+.. code-block:: text
+
+   four_state: PASS
+   scan_shift: PASS
+   port_register_skew: PASS largest spread 42.9 ps (router) at SS, parasitics from spef
+   region_utilization: region                 cells um2   free um2   utilization   planned
+   region_utilization: west band                   4384       6924         63.3%    35%
+   region_utilization: east band                   5284       8223         64.3%    62%
+   region_utilization: south band                  5839       9021         64.7%    62%
+   region_utilization: south of the channel        1875       2877         65.2%    62%
+   region_utilization: FAIL densest bin 83.2% at (130, 120) um 0 of 330 bins above the bar of 85%, regions above 65%: south of the channel
+   slvt_share: PASS 3.2% (3459 of 108948 cells)
+   forwarding_loop_slack: PASS 84.9 ps (lane 7) at SS, clocks propagated, parasitics from spef
+   measure: FAIL region_utilization
+
+The scan shift simulation passes through all 17 chains. The forwarding
+loop's slack is 84.9 ps, against 155.3 ps on R16; it is the loop's own
+figure and passes.
+
+Cause of the slew miss
+----------------------
+
+The four pins are the input of ``wire20823`` and three clock-gate enables
+of router receiver VC 0 entry 3, on one net (``net32660``, 11 loads from
+y = 58 um to y = 162 um) driven by ``wire32678``. Read from the databases
+of ``eco4``, ``eco5`` and ``eco6`` by a scratch odb script, not a project
+script: the area round sized ``wire32678`` from ``BUFx24_ASAP7_75t_L`` to
+``BUFx3_ASAP7_75t_L`` and its driver ``wire32026`` from
+``BUFx24_ASAP7_75t_L`` to ``BUFx2_ASAP7_75t_L``; the Vt round changed
+neither. The round holds its 240 ps slew bar at the pins of the resized
+cell's own output nets, and at its drivers' setup and hold, but not at
+the nets that its loads drive: sizing down a driver raises the input slew
+of its loads and so the slew on their output nets. Which of the two cells
+the round took first, and the slew that its view read on ``net32660``
+after both, were not read; its own report after the round lists no pin
+over 320 ps, so the routed extraction adds to what its view read.
+
+Cause of the region miss
+------------------------
+
+The area round stops at 65.18% because it runs out of candidates (above).
+A scratch copy of the round (not committed), run on ``eco4``'s database
+on 4 threads, counted why the first hold-buffer pass kept buffers in the
+region: 658 fail the hold bar and 35 have more than one driver, against
+72 taken out. The round subtracts a buffer's largest delay over the
+corners (about 20 ps, at SS) from its worst hold slack over the corners
+(at FF). A second scratch copy read both at each corner instead, from the
+worst hold path through the buffer's output at that corner; for the first
+buffers it read, for example ``hold22285``: hold slack 68.7 ps at SS less
+19.0 ps, and 20.2 ps at FF less 9.7 ps, where the round reads 20.2 ps less
+20.3 ps. With that reading its first pass chose 537 buffers in the region.
+``remove_buffers`` then refused every one of them (``RSZ-0097``, "not a
+buffer, functions as a feedthrough port buffer, or is constrained"),
+which it does not do in the round itself; the likely cause is the
+``find_timing_paths -through`` searches that the copy ran, which was not
+confirmed. Of the data cells, the first scratch copy found 148 kept by
+setup at their own outputs and 26 at their drivers, before any twin was
+tried, and 44 more whose smaller twins all fail (20 on setup, 24 on slew).
+
+Views
+-----
+
+The views of ``make signoff`` were written from the final layout, and the
+views check passes (24 items, 0 failures):
+
+.. code-block:: text
+
+   views_check: pass slow_hold_inputs model -0.4 ps (node_rx_flit[319] to u_hcu/node_rx_flit[319]) against 19.2 ps from the sign-off item hold/func/SS, difference -19.6 ps (tolerance 25); sign-off's worst hold path inside the block starts at input node_rx_flit[319]
+   views_check: pass fast_hold_inputs model 3.5 ps (node_rx_flit[319] to u_hcu/node_rx_flit[319]) against 3.5 ps from the database, timed in the views session, difference +0.0 ps (tolerance 25); sign-off's worst hold path (5.1 ps, from u_link_rx.g_vc[1].g_entry[1].value[225]$_DFF_P_/QN) is internal, so sign-off gives no input-path figure
+   views-check: PASS (routed stage, build/flow/results/asap7/hcu/eco6/6_final.odb)
+   make signoff: failed: signoff measure
+
+The SS hold model's worst input reads -0.4 ps: the views are timed from
+the SDC without its driving cell, so their input transitions are ideal,
+where sign-off times the same input at 19.2 ps with the driving cell. The
+gap is within the check's tolerance and was -17.3 ps and -18.3 ps on the
+layouts of R10 and R11; here the model's own figure is below zero.
+
+Times
+-----
+
+The sign-off command took 50 minutes (15:56 to 16:46), the project's
+scripts and the views 15 more. From synthesis to the final layout the
+stages took 26,323 s (7.3 hours) at the flow's thread counts, over two
+sessions.
+
+Not run
+-------
+
+No routed layout of the head's RTL passes both the sign-off command and
+the region bar. The area round's two faults above are not mended in this
+run, and no layout has been built with a mended round.
