@@ -214,7 +214,12 @@ stands and what has not.
        ``reg_clk`` group +4,764.9 ps at SS (``reg_rdata[0]``, which is
        also the worst at a ``reg_`` port), worst hold +15.0 ps at FF (the
        scan input of ``reg_rdata[0]``) and +15.8 ps from a ``reg_`` port
-       (``hold_wdata[0]``)
+       (``hold_wdata[0]``); read again on their own on R17's final layout,
+       the head's RTL (``make reg-clk-paths``): worst setup slack in the
+       ``reg_clk`` group +4,809.5 ps at SS (``scan_out[16]``) and
+       +4,816.5 ps at a ``reg_`` port (``reg_ack``), worst hold +14.9 ps at
+       FF (the scan input of ``reg_rdata[0]``) and +19.0 ps from a ``reg_``
+       port (``hold_addr[1]``); the crossings check passes on that layout
    * - R11
      - The macro clock pins (50 fF per macro) on a leaf net take its slew past
        the 60 ps limit.

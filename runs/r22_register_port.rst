@@ -506,6 +506,22 @@ where sign-off times the same input at 19.2 ps with the driving cell. The
 gap is within the check's tolerance and was -17.3 ps and -18.3 ps on the
 layouts of R10 and R11; here the model's own figure is below zero.
 
+``reg_clk`` paths
+-----------------
+
+``make reg-clk-paths`` after ``make signoff``, on the final layout with
+its SPEF at SS and FF, in the same checkout:
+
+.. code-block:: text
+
+   reg_clk_paths: slow max, group reg_clk
+   scan_out[16] (output)                5080.9  271.4 4809.5 (MET)
+   reg_ack (output)                     5080.9  264.4 4816.5 (MET)
+   reg_clk_paths: fast min, group reg_clk
+   u_reg_port.reg_rdata[0]$_SDFF_PP0_/SI (SDFHx1_ASAP7_75t_L)   69.0   83.8   14.9 (MET)
+   reg_clk_paths: fast min, from and to the reg_ ports
+   u_reg_port.hold_addr[1]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)   77.0   96.0   19.0 (MET)
+
 Times
 -----
 
