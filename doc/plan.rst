@@ -510,16 +510,22 @@ The first timing round takes the area south of the channel from 64.6% to
 slew buffers and clock-split buffers. The area round works only on the
 regions over that bar, and on each until it reads 64.0%, a point under
 it. It adds no cell. First it takes out hold buffers whose paths keep
-5 ps of hold without them: the worst hold slack through the buffer, less
-its largest delay at any corner, must stay at 5 ps, and the paths through
-its driver, which takes its loads, must keep 30 ps of setup. Two buffers
-of one chain never go in one pass. Then each data cell with a smaller twin
-of the same function and Vt is tried from the smallest twin up, the
-largest savings first, and the first twin that keeps 30 ps of setup and
-5 ps of hold at its outputs and at its drivers, and 240 ps of slew at
-every pin of its output nets, is kept. (Run R15 read that slew at the
-cell's own output pin only; on long ``scan_en`` nets the far loads then
-went over sign-off's 320 ps at SS, run R16.) The test inputs are left free, so hold of both modes is
+5 ps of hold without them: at each corner, the worst hold slack through
+the buffer less its delay at that corner must stay at 5 ps, and the paths
+through its driver, which takes its loads, must keep 30 ps of setup; the
+driver's net must then keep 240 ps of slew, or the round stops. Two
+buffers of one chain never go in one pass. Then each data cell with a
+smaller twin of the same function and Vt is tried from the smallest twin
+up, the largest savings first, and the first twin that keeps 30 ps of
+setup and 5 ps of hold at its outputs and at its drivers, and 240 ps of
+slew at every pin of its output nets and of the output nets of the cells
+it drives (but flip-flops and clock gates), is kept. (Run R15 read that
+slew at the cell's own output pin only, and on long ``scan_en`` nets the
+far loads went over sign-off's 320 ps at SS, run R16; run R17 read it on
+the cell's own nets only, and two buffers in a row sized down put a
+clock-gate enable net over it. Up to run R17 the hold reading took the
+worst slack over the corners less the largest delay, which kept most hold
+buffers in the region.) The test inputs are left free, so hold of both modes is
 read at once and setup on more paths than sign-off's ``func`` times. A
 resized cell keeps its extracted wires in this view. The 30 ps cover the
 drift of a net that is routed again from a new global route (R9: 5 ps on

@@ -255,6 +255,18 @@ at SS with 5% derates and 27 ps setup uncertainty, functional mode.
      - no router marker; routing, DRC and LVS checks pass
      - 33,062
 
+   * - R18
+     - The area round with hold read at each corner and the slew bar on
+       the loads' nets, on R17's Vt round layout, routed, and the Vt round
+       again (``r23_area_round_corners.rst``)
+     - routed final layout (``eco6``); not signed off or measured
+     - +2.8 (the Vt round's view)
+     - 0
+     - +1.7 (the Vt round's view)
+     - none at global route
+     - no router marker; 8 pins over the slew limit in the Vt round's view
+     - 33,062
+
 The timing models of R9's layout were written again with the block's derate
 in their input checks and with hold models; that work ran no flow stage and
 is recorded in ``r13_timing_models.rst``.

@@ -288,10 +288,13 @@ proc net_slew {pin} {
   return $slew
 }
 
-# Hold buffers out. A hold buffer goes if the worst hold slack through it
-# at any corner, less its own delay at the corner where that delay is
-# largest, keeps the hold bar, and the paths through its driver keep the
-# setup bar, since the driver takes the buffer's loads. The buffer's wire
+# Hold buffers out. A hold buffer goes if, at each corner, the worst hold
+# slack through it less its own delay at that corner keeps the hold bar,
+# and the paths through its driver keep the setup bar, since the driver
+# takes the buffer's loads. In run R17 the round read the worst slack over
+# the corners (at FF) less the largest delay (at SS), which kept buffers
+# such as hold22285: 20.2 ps at FF less 20.3 ps, where each corner reads
+# 68.7 ps less 19.0 ps at SS and 20.2 ps less 9.7 ps at FF. The buffer's wire
 # to its loads stays with the driver, which can only slow it and add hold.
 # Two buffers on one path are never taken out together: each pass takes at
 # most one of a chain, and the next pass reads the slack again.
@@ -313,6 +316,43 @@ proc buffer_delay {sinst} {
   }
   return $delay
 }
+# Hold slack through a buffer once it is out, at each corner: each early
+# path at its output (one for each tag, and so for each corner) less the
+# buffer's delay on that path, the output's arrival less the input's on
+# the same tag. The least over the tags is returned. A tag at the output
+# with no twin at the input stops the round. The timing graph is read
+# directly, because find_timing_paths -through leaves the pin constrained,
+# and remove_buffers then refuses the buffer (RSZ-0097, seen in a scratch
+# copy of this round in run R17).
+proc hold_after_removal {in out} {
+  set arrivals {}
+  foreach rf {rise fall} {
+    set paths [[lindex [$in vertices] 0] path_iterator $rf min]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      dict set arrivals $rf,[lindex [$path tag] 0] [sta::time_sta_ui [$path arrival]]
+    }
+    $paths finish
+  }
+  set worst 1e6
+  foreach rf {rise fall} {
+    set paths [[lindex [$out vertices] 0] path_iterator $rf min]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      set slack [sta::time_sta_ui [$path slack]]
+      if {$slack > 1e6} continue
+      set key $rf,[lindex [$path tag] 0]
+      if {![dict exists $arrivals $key]} {
+        $paths finish
+        error "eco5: tag [$path tag] at [get_full_name $out] has no twin at [get_full_name $in]"
+      }
+      set delay [expr {[sta::time_sta_ui [$path arrival]] - [dict get $arrivals $key]}]
+      set worst [expr {min($worst, $slack - $delay)}]
+    }
+    $paths finish
+  }
+  return $worst
+}
 puts "eco5: [hold_endpoints_under $hold_bar] hold endpoints under $hold_bar ps before the round (test inputs free)"
 set removed_buffers 0
 set removed_area 0.0
@@ -333,7 +373,8 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     if {$delay <= 0.0} {
       error "eco5: no delay read for $name"
     }
-    set hold_after [expr {[pin_slack $out min] - $delay}]
+    set in [lindex [get_pins -of_objects $sinst -filter "direction == input"] 0]
+    set hold_after [hold_after_removal $in $out]
     if {$hold_after < $hold_bar || [pin_slack [lindex $drivers 0] max] < $setup_bar} continue
     # keep its neighbours on the path out of this pass
     set driver_inst [[lindex $drivers 0] instance]
@@ -385,12 +426,15 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
   set delays [lsort -real $delays]
   # The drivers now drive the buffers' loads; their nets' slew is reported,
-  # not held to a bar
+  # and the round stops if it is over the bar
   set driver_slew 0.0
   dict for {name entry} $chosen {
     set driver_slew [expr {max($driver_slew, [net_slew [get_pins [lindex $entry 1]]])}]
   }
   puts [format "eco5: pass %d, worst slew on the drivers' nets %.1f ps" $pass $driver_slew]
+  if {$driver_slew > $slew_bar} {
+    error "eco5: a driver of a removed hold buffer has $driver_slew ps of slew on its net, over the bar of $slew_bar ps"
+  }
   puts [format "eco5: pass %d, buffer delays %.1f to %.1f ps (median %.1f), worst hold through the drivers after it %.1f ps" \
     $pass [lindex $delays 0] [lindex $delays end] [lindex $delays [expr {[llength $delays] / 2}]] $hold_after_worst]
   if {$estimated != [dict size $chosen]} {
@@ -440,10 +484,38 @@ foreach sinst [get_cells *] {
 }
 set candidates [lsort -real -decreasing -index 4 $candidates]
 puts "eco5: [llength $candidates] data cells with a smaller twin in the regions over the target"
+# Output pins of the cells that an instance drives, where their output's
+# slew follows their input's: the loads' own outputs, but for flip-flops
+# and clock gates, whose outputs follow their clock
+proc load_output_pins {sinst} {
+  set pins {}
+  foreach pin [output_pins $sinst] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set load_inst [$load instance]
+      if {[regexp {^(SDF|DFF|ICG)} [get_property $load_inst ref_name]]} continue
+      foreach out [output_pins $load_inst] {
+        lappend pins $out
+      }
+    }
+  }
+  return $pins
+}
+# The slew bar holds on the cell's output nets and on the output nets of
+# the cells that it drives: a smaller cell slows its loads' input edges and
+# so their output edges. In run R17 the round sized down wire32026 and
+# wire32678, the two buffers in a row before net32660, each keeping the
+# bar on its own output net, and sign-off read 337.8 ps at SS on net32660.
 proc keeps_bars {sinst drivers} {
   foreach pin [output_pins $sinst] {
     if {[pin_slack $pin max] < $::setup_bar || [pin_slack $pin min] < $::hold_bar
         || [net_slew $pin] > $::slew_bar} {
+      return 0
+    }
+  }
+  foreach pin [load_output_pins $sinst] {
+    if {[net_slew $pin] > $::slew_bar} {
       return 0
     }
   }
