@@ -126,11 +126,20 @@ bar at every pin of that net, and its own report after the round lists
 no pin over 320 ps. So the mended bar did not keep ``net32660`` under
 the limit either (327.2 ps, against 337.8 ps in R17). Why the round's
 view passes changes that the routed extraction reads at up to 345 ps was
-not found. A likely reading, not checked: once a cell is resized, the
-resizer takes the extracted parasitics of its nets as stale and estimates
-them from placement, so the bar is read on a placement estimate of a long
-net rather than on its routed wires; run R16's nine pins fit the same
-reading.
+not found. A scratch script on ``eco4``'s database, with its extraction
+loaded as in the round, read the worst of these pins before and after
+the same change:
+
+.. code-block:: text
+
+   slewtest: extracted, BUFx24: 135.128677
+   slewtest: after replace_cell BUFx4: 207.561447
+   slewtest: SPEF read again, BUFx4: 207.561447
+
+So the round's view keeps the extracted wires of a resized cell's net and
+reads 207.6 ps, under its bar, where the Vt round after routing reads
+345.0 ps. The round's routing takes every net again from its guides; the
+wires of ``net20865`` before and after it were not compared.
 
 Not run
 -------
