@@ -235,8 +235,9 @@ proc hold_endpoints_under {slack} {
     -slack_max $slack]]
 }
 
-# Bars of each change. A changed net loses its wires and guides and is
-# routed again from a global route of its own; R9's changed nets read
+# Bars of each change. A net that a removed buffer merges loses its wires
+# and guides and is routed again from a global route of its own; R9's
+# changed nets read
 # 5.1 ps better estimated than routed on average, with a spread of 12.9 ps,
 # so setup keeps 30 ps at every pin whose paths the change touches. Hold
 # keeps 5 ps there, the margin that the second round's routed hold
@@ -269,6 +270,51 @@ proc driver_pins {sinst} {
 }
 proc output_pins {sinst} {
   return [get_pins -of_objects $sinst -filter "direction == output"]
+}
+
+# A resized cell keeps the global route of its nets, so that they are
+# routed again on the layers of the wires that this round's view reads.
+# Given a global route of their own instead, the nets of the cells that
+# run R18 sized down went from the upper layers to M2 and M3: net20865,
+# behind wire20883 (BUFx24 to BUFx4), went from 188 um with 112 um on M5
+# to 195 um with 132 um on M3, and its slew at SS from 207.6 ps in the
+# round's view to 345.0 ps routed. A twin is kept only if each of its pins
+# meets a guide of its net on the pin's layer, so that the detailed router
+# can reach it in the old guides. Guides are cells of 0.57 um, so a pin of
+# 0.22 um often crosses into a cell that is not a guide: of the first
+# 64,946 cell pins of R17's Vt round (eco4), 41,596 lie inside one M1
+# guide and 64,930 meet one.
+proc iterm_in_guides {iterm} {
+  set net [$iterm getNet]
+  set layers {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL"} {
+        dict set layers [$layer getName] 1
+      }
+    }
+  }
+  set pin [$iterm getBBox]
+  foreach guide [$net getGuides] {
+    if {![dict exists $layers [[$guide getLayer] getName]]} continue
+    set box [$guide getBox]
+    if {[$box xMin] <= [$pin xMax] && [$box yMin] <= [$pin yMax]
+        && [$box xMax] >= [$pin xMin] && [$box yMax] >= [$pin yMin]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc pins_in_guides {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {![iterm_in_guides $iterm]} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # The slew bar holds at every pin of the cell's output nets: on a long net
@@ -538,7 +584,7 @@ foreach candidate $candidates {
   foreach twin $smaller {
     lassign $twin twin_name twin_area
     replace_cell $sinst $twin_name
-    if {[keeps_bars $sinst $drivers]} {
+    if {[pins_in_guides $inst] && [keeps_bars $sinst $drivers]} {
       dict set used $region [expr {[dict get $used $region] - ($area - $twin_area) * $square}]
       set resized_area [expr {$resized_area + $area - $twin_area}]
       incr resized
@@ -565,9 +611,17 @@ unset_case_analysis $test_inputs
 report_checks -path_delay min -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1
 report_check_types -max_slew -max_capacitance -violators
 
-# Remove the wires and guides of every net whose pins changed or moved, so
-# that eco_route.tcl routes it again, globally and then in detail
+# Remove the wires of every net whose pins changed, so that eco_route.tcl
+# routes it again. A net whose pins stay where they were, on cells that
+# were at most resized, keeps its guides (each pin of a resized cell was
+# found to meet one when the twin was chosen) and is routed in detail in
+# them; any other changed net loses its guides too and is routed again
+# globally, then in detail.
+proc net_places {signature} {
+  return [lmap pin $signature {lreplace $pin 1 1}]
+}
 set touched 0
+set guided 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
@@ -576,9 +630,23 @@ foreach net [$block getNets] {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  $net clearGuides
   incr touched
+  if {[dict exists $before $name] && [net_places [dict get $before $name]] eq [net_places [net_signature $net]]
+      && [llength [$net getGuides]]} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[lindex [dict get $old_insts [$inst getName]] 0] eq [[$inst getMaster] getName]} continue
+      if {![iterm_in_guides $iterm]} {
+        error "eco5: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] of net $name meets none of its guides"
+      }
+    }
+    incr guided
+    continue
+  }
+  $net clearGuides
 }
+puts "eco5: $guided of the $touched changed nets keep their guides"
+
 set removed 0
 dict for {name figures} $old_insts {
   if {[$block findInst $name] eq "NULL"} {
