@@ -9,14 +9,14 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 BUILD := build
 
-# Routed layout that sign-off, the measurements and the views read: eco6
-# (the threshold-voltage round on the area round's layout, the default),
-# eco4 (the threshold-voltage round after the second timing ECO round,
+# Routed layout that sign-off, the measurements and the views read: eco7
+# (the hold ECO on the last threshold-voltage round's layout, the default),
+# eco6 (the threshold-voltage round on the area round's layout), eco4 (the threshold-voltage round after the second timing ECO round,
 # which the area round eco5 reads), eco3, eco2 or eco (the third, second or
 # first round) or base (the flow to the GDS without any)
-FINAL ?= eco6
+FINAL ?= eco7
 FINAL_RESULTS = $(BUILD)/flow/results/asap7/hcu/$(FINAL)
-FINAL_STAGE = $(if $(filter eco eco2 eco3 eco4 eco5 eco6,$(FINAL)),$(FINAL),finish)
+FINAL_STAGE = $(if $(filter eco eco2 eco3 eco4 eco5 eco6 eco7,$(FINAL)),$(FINAL),finish)
 
 help:
 	@echo "make test           checks run in CI: sign-off function groups, flow to global placement, early sign-off, floorplan check"
@@ -42,7 +42,8 @@ help:
 	@echo "make eco3           the third timing ECO round on the second round's routed layout, to its GDS (not in the final chain)"
 	@echo "make eco4           threshold-voltage swaps and hold swaps on the second round's routed layout, to its GDS"
 	@echo "make eco5           the area round on eco4's layout (hold buffers out, data cells sized down where a region is over 65%), routed, to its GDS"
-	@echo "make eco6           the threshold-voltage round again on eco5's routed layout, to its GDS (the final layout)"
+	@echo "make eco6           the threshold-voltage round again on eco5's routed layout, to its GDS"
+	@echo "make eco7           the hold ECO on eco6's routed layout (launching flip-flops one Vt slower), to its GDS (the final layout)"
 	@echo "make reg-clk-paths  the reg_clk paths of the final layout, read on their own"
 	@echo "make bumps          bump feed points for the drop analysis from the floorplan database"
 	@echo "make measure        port-register skew, region utilization, SLVT share and forwarding-loop slack (MEASURE_ODB=...)"

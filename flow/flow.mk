@@ -60,7 +60,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route finish eco-repair eco eco2-repair eco2 eco3-repair eco3 eco4 eco5-repair eco5 eco6 reg-clk-paths reports early check-floorplan check-floorplan-case
+.PHONY: synth floorplan place cts grt route finish eco-repair eco eco2-repair eco2 eco3-repair eco3 eco4 eco5-repair eco5 eco6 eco7 reg-clk-paths reports early check-floorplan check-floorplan-case
 
 synth:
 	$(call flow_stage,synth,,$(FLOW_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb)
@@ -206,6 +206,19 @@ eco6: eco5
 	  run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco4.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  && test -f $(FLOW_ECO6_RESULTS)/6_1_fill.odb && $(ORFS_ECO6) do-6_report do-gds,../eco6/6_final.gds,\
 	  rm -f $(FLOW_ECO6_RESULTS)/6_1_fill.odb && $(ORFS_ECO6))
+
+# Hold ECO on the last Vt round's routed result, written as the flow
+# variant eco7: eco7.tcl slows by one Vt the flip-flops that launch the
+# paths still under the hold target, which the Vt round leaves alone. It
+# moves no wire, and the final report extracts the layout again.
+FLOW_ECO7_RESULTS := $(FLOW_WORK)/results/asap7/hcu/eco7
+ORFS_ECO7 = $(ORFS_ROUTE) FLOW_VARIANT=eco7 HCU_ECO_SOURCE=../eco6 NUM_CORES=4
+
+eco7: eco6
+	$(call flow_stage,eco7,eco6,flow/scripts/eco7.tcl,\
+	  run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco7.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  && test -f $(FLOW_ECO7_RESULTS)/6_1_fill.odb && $(ORFS_ECO7) do-6_report do-gds,../eco7/6_final.gds,\
+	  rm -f $(FLOW_ECO7_RESULTS)/6_1_fill.odb && $(ORFS_ECO7))
 
 # The reg_clk paths of the final layout, read on their own (review finding
 # R10), into the final variant's log reg_clk_paths.log

@@ -7,13 +7,15 @@ design = "design.json"
 # times its usual time before it is stopped.
 patience = 4
 
-# The routed layout is the threshold-voltage round's on the area round's
-# layout (make signoff passes -D variant=eco6), the area round's (eco5),
+# The routed layout is the hold ECO's on the last threshold-voltage
+# round's layout (make signoff passes -D variant=eco7), the
+# threshold-voltage round's on the area round's layout (eco6), the area
+# round's (eco5),
 # the threshold-voltage round's after the second timing round (eco4), the
 # third, second or first timing ECO round's (eco3, eco2, eco) or the base
 # flow's (base). All share the synthesized netlist.
 [vars]
-variant = "eco6"
+variant = "eco7"
 
 [files]
 synth = "build/flow/results/asap7/hcu/base/1_2_yosys.v"
