@@ -138,7 +138,11 @@ stands and what has not.
        (run R14, SIGNOFF PASS); on the head's RTL, rebuilt from synthesis
        through every round of ``make signoff``, it reads +3.1 ps, worst from the
        link receiver's VC 1 header select into the tag matcher's occupied
-       flags (run R17, SIGNOFF FAIL on slew); model ``hcu_pipeline`` passes
+       flags (run R17, SIGNOFF FAIL on slew); after the area round with
+       the resized cells' nets kept on their global route, the Vt round
+       again and a hold ECO on that RTL, +3.7 ps, worst from the link
+       receiver's VC 0 header select into the tag matcher's error class
+       (run R19, SIGNOFF PASS); model ``hcu_pipeline`` passes
    * - R9
      - The area under the macro columns is about 77% full with both
        completion queues, the node ingress, stage A and the tag matcher in it.
@@ -176,7 +180,11 @@ stands and what has not.
        channel 66.28% before the area round and 65.2% after it, which ran
        out of candidates; densest bin 83.2%), whose area round also sized
        down two buffers in a row on a clock-gate enable net that then
-       fails sign-off's slew limit at SS on four pins (run R17)
+       fails sign-off's slew limit at SS on four pins (run R17); passes
+       on R19's layout, whose area round took out 574 hold buffers and
+       sized down 340 data cells with their nets kept on their global
+       route (south of the channel 64.1%, densest bin 83.2%; the sign-off
+       command passes on that layout)
    * - R10
      - ``reg_rdata`` launched by ``clk`` registers cannot be timed against its
        5 ns budget on ``reg_clk``.
@@ -219,7 +227,13 @@ stands and what has not.
        ``reg_clk`` group +4,809.5 ps at SS (``scan_out[16]``) and
        +4,816.5 ps at a ``reg_`` port (``reg_ack``), worst hold +14.9 ps at
        FF (the scan input of ``reg_rdata[0]``) and +19.0 ps from a ``reg_``
-       port (``hold_addr[1]``); the crossings check passes on that layout
+       port (``hold_addr[1]``); the crossings check passes on that layout;
+       read again on their own on R19's final layout (``make
+       reg-clk-paths``, ``FINAL=eco7``): +4,809.5 ps at SS
+       (``scan_out[16]``) and +4,816.2 ps at a ``reg_`` port (``reg_ack``),
+       worst hold +15.0 ps at FF (the scan input of ``reg_rdata[0]``) and
+       +18.8 ps from a ``reg_`` port (``hold_addr[1]``); the crossings
+       check passes on that layout
    * - R11
      - The macro clock pins (50 fF per macro) on a leaf net take its slew past
        the 60 ps limit.

@@ -527,13 +527,27 @@ clock-gate enable net over it. Up to run R17 the hold reading took the
 worst slack over the corners less the largest delay, which kept most hold
 buffers in the region.) The test inputs are left free, so hold of both modes is
 read at once and setup on more paths than sign-off's ``func`` times. A
-resized cell keeps its extracted wires in this view. The 30 ps cover the
-drift of a net that is routed again from a new global route (R9: 5 ps on
-average, 13 ps spread). Every net whose pins changed loses its wires and
-guides, and ``eco_route.tcl`` routes the block again as after the timing
-rounds. The threshold-voltage round then runs once more on the routed
-result (the flow stage ``eco6``), which is the layout that ``make signoff``
-reads.
+resized cell keeps its extracted wires in this view, and so that routing
+keeps them too, a twin is taken only if each of its pins meets a guide of
+its net on the pin's layer; the nets of resized cells keep their guides
+and are routed in detail in them. (Up to run R18 they lost their guides
+and took a global route of their own, which put a long ``scan_en`` net
+from M5 onto M3 and its slew at SS from 207.6 ps in this view to 345.0 ps
+routed.) A net that a removed buffer merges loses its wires and guides
+and is routed again globally; the 30 ps cover the drift of such a net
+(R9: 5 ps on average, 13 ps spread). ``eco_route.tcl`` then routes the
+block again as after the timing rounds. The threshold-voltage round runs
+once more on the routed result (the flow stage ``eco6``).
+
+Its hold step slows data cells only, and on run R19's routed area round it
+stopped at -1.6 ps on a scan hop whose data cells were all RVT. A hold ECO
+follows (``flow/scripts/eco7.tcl``, the flow stage ``eco7``): the
+flip-flop that launches each path under 2 ps of hold is tried one Vt
+slower, and kept where the worst setup slack and both hold figures (test
+inputs at 0 and free) do not fall and total negative slack falls by no
+more than 0.1 ps. A slower flip-flop only delays the paths that it
+starts. It moves no wire, and its result is the layout that ``make
+signoff`` reads.
 
 Resets
 ------

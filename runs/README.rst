@@ -266,6 +266,19 @@ at SS with 5% derates and 27 ps setup uncertainty, functional mode.
      - none at global route
      - no router marker; 8 pins over the slew limit in the Vt round's view
      - 33,062
+   * - R19
+     - The area round with the resized cells' nets kept on their global
+       route, on R17's Vt round layout, routed, the Vt round again and a
+       hold ECO (``r24_area_round_guides.rst``)
+     - full sign-off on the final layout (``eco7``) from commit c12c692:
+       SIGNOFF PASS, 28 checks; every project script passes (region
+       utilization 64.1% south of the channel)
+     - +3.7 (sign-off, extracted)
+     - 0
+     - +2.2 at FF (sign-off)
+     - none at global route
+     - no router marker; routing, DRC and LVS checks pass
+     - 33,062
 
 The timing models of R9's layout were written again with the block's derate
 in their input checks and with hold models; that work ran no flow stage and

@@ -8,16 +8,16 @@ hcu,bench_link_rx_single_vc_flits_per_kcycle,500
 hcu,bench_node_rx_single_vc_flits_per_kcycle,500
 hcu,bench_repl_flits_per_kcycle,1000
 hcu,bench_rtr_rx_single_vc_flits_per_kcycle,1000
-hcu,cell_area_um2,19255.5
+hcu,cell_area_um2,19224.4
 hcu,core_area_um2,33062.3
 hcu,die_area_um2,34684.1
 hcu,excepted_endpoints,4834
 hcu,exceptions,20
-hcu,hold_slack_ns,0.005107
+hcu,hold_slack_ns,0.00216
 hcu,max_delays_ns,15.889
 hcu,period_ns,0.889
-hcu,power_mw,98.0712
-hcu,setup_slack_ns,0.003075
+hcu,power_mw,98.0363
+hcu,setup_slack_ns,0.003706
 hcu,synth_cells,87615
 hcu,timed_endpoints,123900
-hcu,wire_length_um,987069
+hcu,wire_length_um,986182
