@@ -32,11 +32,11 @@ help:
 	@echo "make signoff-record   the sign-off command in full, with its figures written to runs/signoff.csv"
 	@echo "make views          hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of func and shift; model slack against sign-off"
 	@echo "make views-case     the views check on a bad Liberty file and a model off by more than the slack tolerance, which it must reject"
-	@echo "make four-state     four-state simulation in Icarus: no control output unknown after each reset"
+	@echo "make four-state     four-state simulation in Icarus: no control output unknown after each reset and under charge traffic"
 	@echo "make scan-shift     shift a pattern through every scan chain of the final netlist (SCAN_ODB=...)"
 	@echo "make reg-port       register port in Icarus: minimum-length resets in every cycle of an access, at 8 phases of reg_clk"
 	@echo "make reg-port-case  the register port check on a copy that reloads the held read data on a repeated read, which it must reject"
-	@echo "make four-state-case | scan-shift-case   each check on its bad input, which it must reject"
+	@echo "make four-state-case | four-state-traffic-case | scan-shift-case   each check on its bad input, which it must reject"
 	@echo "make spef-case      the second ECO round's SPEF editing on a hand-written SPEF, with two bad inputs that it must reject"
 	@echo "make eco2           the second timing ECO round on the first round's routed layout, to its GDS"
 	@echo "make eco3           the third timing ECO round on the second round's routed layout, to its GDS (not in the final chain)"
@@ -89,7 +89,7 @@ check-floorplan-global: place-global
 
 ci-flow: place-global
 	$(MAKE) --no-print-directory -k -j 3 --output-sync=target early-global check-floorplan-global check-floorplan-case \
-	  four-state four-state-case reg-port reg-port-case views-case measure-cases spef-case
+	  four-state four-state-case four-state-traffic-case reg-port reg-port-case views-case measure-cases spef-case
 
 # Run the function groups beside the flow, then report both
 test:

@@ -3,7 +3,7 @@
 SCAN_ODB ?= $(FINAL_RESULTS)/6_final.odb
 SCAN_REPORT ?= build/flow/reports/asap7/hcu/base/scan_chains.txt
 
-.PHONY: four-state four-state-case reg-port reg-port-case scan-shift scan-shift-case
+.PHONY: four-state four-state-case four-state-traffic-case reg-port reg-port-case scan-shift scan-shift-case
 
 four-state:
 	sh tests/four_state/four_state.sh
@@ -21,6 +21,21 @@ four-state-case:
 	  echo "four-state-case: FAIL (the check did not reject the case, see $$log)"; exit 1; \
 	fi; \
 	echo "four-state-case: PASS, the check named link_tx_valid"
+
+# Show the traffic phase rejecting a tag matcher whose pending flag is left
+# undriven. Both orders must pass their three resets and fail the traffic.
+four-state-traffic-case:
+	@mkdir -p build/four_state
+	@log=build/four_state/traffic_case.log; status=0; \
+	echo "four-state-traffic-case: running the check on tests/cases/four_state_pending_undriven.sed"; \
+	sh tests/four_state/four_state.sh tests/cases/four_state_pending_undriven.sed > $$log 2>&1 || status=$$?; \
+	grep -E '^four_state: .*(FAIL|order .*passed)' $$log || true; \
+	summaries=$$(grep -c '^four_state: order .*: 3 passed, 1 failed' $$log || true); \
+	traffic=$$(grep -c '^four_state: traffic  *FAIL, first unknown port' $$log || true); \
+	if [ $$status -eq 0 ] || [ "$$summaries" != 2 ] || [ "$$traffic" != 2 ]; then \
+	  echo "four-state-traffic-case: FAIL (the check did not reject the case in the traffic phase, see $$log)"; exit 1; \
+	fi; \
+	echo "four-state-traffic-case: PASS, the traffic phase found an unknown control output"
 
 reg-port:
 	sh tests/reg_port/reg_port.sh

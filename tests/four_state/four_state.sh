@@ -4,11 +4,11 @@
 set -u
 cd "$(dirname "$0")/../.."
 case_file=${1:-}
-# The check and its bad case run side by side in CI, so each has a work
-# folder of its own, and neither empties the other's.
+# The check and its bad cases run side by side in CI, so each has a work
+# folder of its own, and none empties another's.
 work=build/four_state/reset
 if [ -n "$case_file" ]; then
-  work=build/four_state/case
+  work=build/four_state/case_$(basename "$case_file" .sed)
 fi
 orders="reg_first both_first"
 
@@ -105,7 +105,7 @@ for order in $orders; do
   if [ $status -ne 0 ] || [ -z "$summary" ]; then
     echo "four_state: order $order did not reach its summary (exit $status, ${seconds} s, see $log)"
     failed=$((failed + 1))
-  elif ! echo "$summary" | grep -q ' 3 passed, 0 failed$'; then
+  elif ! echo "$summary" | grep -q ' 4 passed, 0 failed$'; then
     echo "four_state: order $order: ${summary#FOUR_STATE SUMMARY } in ${seconds} s"
     failed=$((failed + 1))
   else

@@ -13,6 +13,8 @@ module hcu_four_state_tb;
   localparam int REG_RESET_CYCLES = 4;
   localparam int CORE_CHECK_CYCLES = 64;
   localparam int REG_CHECK_CYCLES = 16;
+  localparam int TRAFFIC_BLOCKS = 8;
+  localparam int TRAFFIC_CYCLES = 400;
   localparam real WATCHDOG_NS = 5000.0;
 
   // stimulus
@@ -246,6 +248,188 @@ module hcu_four_state_tb;
     check_after("both");
   endtask
 
+  // far ends for the traffic phase
+  // Each charge sender counts the credit pulses of its VCs from the last core
+  // reset and uses a pulse two cycles after it was seen. Each receiver gives
+  // four initial credits on every credit bit and returns one credit four
+  // cycles after each flit it takes.
+  localparam int SEND_DEPTH = 4 * TRAFFIC_BLOCKS;
+  localparam int LINK = 0;
+  localparam int NODE = 1;
+
+  logic [FLIT_W-1:0] send_flit [2][SEND_DEPTH];
+  logic              send_vc [2][SEND_DEPTH];
+  int                send_head [2];
+  int                send_tail [2];
+  int                rx_credits [2][2];
+  logic [1:0]        rx_seen [2][2];
+  logic [3:0]        tx_return [3][4];
+  int                tx_flits;
+  int                tx_unknown_bits;
+  bit                traffic_on = 0;
+
+  function automatic logic [FLIT_W-1:0] charge_flit(input logic [TAG_W-1:0] tag, input int slot, input bit vc,
+                                                    input int expected, input int onward);
+    logic [FLIT_W-1:0] flit;
+    flit = '0;
+    for (int value = 0; value < VALUES; value++) begin
+      flit[HDR_W + value * VALUE_W +: VALUE_W] = VALUE_W'(tag * 16 + slot * 4 + value);
+    end
+    flit[HDR_VC] = vc;
+    flit[HDR_EXPECT_LO +: COUNT_W] = COUNT_W'(expected);
+    flit[HDR_ONWARD_LO +: COUNT_W] = COUNT_W'(onward);
+    flit[HDR_TAG_LO +: TAG_W] = tag;
+    flit[1:0] = 2'(slot);
+    return flit;
+  endfunction
+
+  // Queue blocks of two contributions, one from the link and one from the
+  // node, on opposite VCs. The four slots of a contribution go back to
+  // back, so a queue head often holds the tag that stage M is opening.
+  task automatic queue_blocks();
+    logic [TAG_W-1:0] tag;
+    bit               vc;
+    for (int port = 0; port < 2; port++) begin
+      send_head[port] = 0;
+      send_tail[port] = 0;
+    end
+    for (int block = 0; block < TRAFFIC_BLOCKS; block++) begin
+      tag = {9'(block % 2), 8'(block)};
+      vc = 1'(block);
+      for (int slot = 0; slot < 4; slot++) begin
+        send_flit[LINK][send_tail[LINK]] = charge_flit(tag, slot, vc, 2, 0);
+        send_vc[LINK][send_tail[LINK]] = vc;
+        send_tail[LINK]++;
+        send_flit[NODE][send_tail[NODE]] = charge_flit(tag, slot, !vc, 2, 1);
+        send_vc[NODE][send_tail[NODE]] = !vc;
+        send_tail[NODE]++;
+      end
+    end
+  endtask
+
+  // Send the next flit of one ingress if its VC has a credit. Flits of one
+  // port go in order.
+  task automatic sender_step(input int port, output logic valid, output logic [FLIT_W-1:0] flit);
+    int vc;
+    valid = 1'b0;
+    flit = '0;
+    if (!traffic_on || send_head[port] == send_tail[port]) return;
+    vc = int'(send_vc[port][send_head[port]]);
+    if (rx_credits[port][vc] == 0) return;
+    rx_credits[port][vc]--;
+    flit = send_flit[port][send_head[port]];
+    valid = 1'b1;
+    send_head[port]++;
+  endtask
+
+  // Take a flit on one egress and schedule its credit.
+  task automatic receiver_step(input int out, input int width, input logic valid, input logic [FLIT_W-1:0] flit,
+                               output logic [3:0] pulses);
+    int index;
+    pulses = '0;
+    for (int bit_index = 0; bit_index < width; bit_index++) begin
+      pulses[bit_index] = tx_return[out][0][bit_index];
+      for (int age = 0; age < 3; age++) tx_return[out][age][bit_index] = tx_return[out][age + 1][bit_index];
+      tx_return[out][3][bit_index] = 1'b0;
+    end
+    if (valid === 1'b1) begin
+      index = (width == 2) ? int'(flit[HDR_VC]) : int'({flit[HDR_CLASS], flit[HDR_VC]});
+      tx_return[out][3][index] = 1'b1;
+      tx_flits++;
+      tx_unknown_bits += unknown_bits(flit);
+    end
+  endtask
+
+  task automatic traffic_step();
+    logic [3:0] pulses;
+    logic       valid;
+    logic [FLIT_W-1:0] flit;
+    sender_step(LINK, valid, flit);
+    link_rx_valid = valid;
+    link_rx_flit = flit;
+    sender_step(NODE, valid, flit);
+    node_rx_valid = valid;
+    node_rx_flit = flit;
+    receiver_step(0, 2, link_tx_valid, link_tx_flit, pulses);
+    link_tx_credit = pulses[1:0];
+    receiver_step(1, 4, rtr_tx_valid, rtr_tx_flit, pulses);
+    rtr_tx_credit = pulses;
+    receiver_step(2, 4, node_tx_valid, node_tx_flit, pulses);
+    node_tx_credit = pulses;
+  endtask
+
+  // Count the credit pulses of both charge ingresses, and clear the counts
+  // in a core reset.
+  always @(negedge clk) begin
+    for (int port = 0; port < 2; port++) begin
+      for (int v = 0; v < 2; v++) begin
+        if (rst_n !== 1'b1) begin
+          rx_credits[port][v] = 0;
+          rx_seen[port][0][v] = 1'b0;
+          rx_seen[port][1][v] = 1'b0;
+        end else begin
+          rx_credits[port][v] += int'(rx_seen[port][1][v] === 1'b1);
+          rx_seen[port][1][v] = rx_seen[port][0][v];
+          rx_seen[port][0][v] = (port == LINK) ? link_rx_credit[v] : node_rx_credit[v];
+        end
+      end
+    end
+  end
+
+  // Send charge blocks after the resets and check the control outputs in
+  // every cycle. The receivers give their initial credits first, and every
+  // block must leave the unit as four combined flits.
+  task automatic run_traffic();
+    string found;
+    string first;
+    int    expected_flits;
+    first = "";
+    tx_flits = 0;
+    tx_unknown_bits = 0;
+    expected_flits = 4 * TRAFFIC_BLOCKS;
+    for (int out = 0; out < 3; out++) begin
+      for (int age = 0; age < 4; age++) tx_return[out][age] = 4'b0000;
+    end
+    queue_blocks();
+    $display("four_state: traffic         %0d blocks of two contributions on link_rx and node_rx at %0t",
+             TRAFFIC_BLOCKS, $realtime);
+    for (int pulse = 0; pulse < FIFO_DEPTH; pulse++) begin
+      @(negedge clk);
+      link_tx_credit = 2'b11;
+      rtr_tx_credit = 4'b1111;
+      node_tx_credit = 4'b1111;
+      @(negedge clk);
+      link_tx_credit = '0;
+      rtr_tx_credit = '0;
+      node_tx_credit = '0;
+    end
+    traffic_on = 1;
+    for (int cycle = 1; cycle <= TRAFFIC_CYCLES; cycle++) begin
+      @(negedge clk);
+      found = core_unknown();
+      if (first == "" && found != "") begin
+        first = $sformatf("%s in traffic cycle %0d (%0t), all:%s", first_port(found), cycle, $realtime, found);
+      end
+      traffic_step();
+    end
+    traffic_on = 0;
+    link_rx_valid = 1'b0;
+    node_rx_valid = 1'b0;
+    $display("four_state: traffic         sent %0d of %0d flits, %0d combined flits out of %0d",
+             send_head[LINK] + send_head[NODE], send_tail[LINK] + send_tail[NODE], tx_flits, expected_flits);
+    $display("four_state: traffic         note unknown bits in the combined flits: %0d", tx_unknown_bits);
+    if (first != "") begin
+      failed++;
+      $display("four_state: traffic         FAIL, first unknown port %s", first);
+    end else if (send_head[LINK] != send_tail[LINK] || send_head[NODE] != send_tail[NODE] || tx_flits != expected_flits) begin
+      failed++;
+      $display("four_state: traffic         FAIL, the blocks did not all pass through");
+    end else begin
+      passed++;
+      $display("four_state: traffic         PASS, no unknown control output in %0d cycles", TRAFFIC_CYCLES);
+    end
+  endtask
+
   // reset orders
   // The core is never reset first from an unknown state, because the
   // power-up order puts reg_rst_n first and an unreset register port may
@@ -264,10 +448,12 @@ module hcu_four_state_tb;
       reset_reg();
       reset_core();
       reset_both();
+      run_traffic();
     end else if (order == "both_first") begin
       reset_both();
       reset_core();
       reset_reg();
+      run_traffic();
     end else begin
       $display("four_state: unknown order %s", order);
       failed++;
